@@ -173,5 +173,5 @@ include checks/checks.mk
 # sign-off and the project's own checks
 .PHONY: signoff
 signoff:
-	$(MAKE) gds views NUM_CORES=$(NUM_CORES)
+	$(MAKE) gds views picture-final NUM_CORES=$(NUM_CORES)
 	NUM_CORES=$(NUM_CORES) scripts/signoff_all.sh

@@ -34,9 +34,16 @@ ROUTING_LAYER_ADJUSTMENTS = M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.15 M7 0.15
 FLAVOURS = L R SL
 DECAP_CELLS = $(foreach flavour,$(FLAVOURS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(flavour)))
 DETAIL_ROUTE_ITERATIONS = 64
-ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_LAYER_ADJUSTMENTS) \
-    $(DECAP_CELLS) $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_MAX_BUFFER_PERCENT) \
+ROUTE_THREADS = 12
+GRT_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_LAYER_ADJUSTMENTS) \
+    $(DECAP_CELLS) $(FILL_CELLS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_MAX_BUFFER_PERCENT) \
     $(DONT_USE_CELLS) $(NUM_THREADS)
+ECO_SETUP_MARGIN_PS = 5
+ECO_HOLD_MARGIN_PS = 5
+ECO_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_LAYER_ADJUSTMENTS) \
+    $(DECAP_CELLS) $(FILL_CELLS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(HOLD_MAX_BUFFER_PERCENT) \
+    $(DETAIL_ROUTE_ITERATIONS) $(DONT_USE_CELLS) $(ROUTE_THREADS)
+DROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS)
 
 # Finishing and GDS. The macros have no layout, so their empty cells are let through.
 FILL_CELLS = $(foreach flavour,$(FLAVOURS),FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
@@ -55,18 +62,20 @@ export MIN_CLOCK_LAYER CLOCK_ROOT_CELL CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_BUF
     CLOCK_GATE_TREE_CELL CLOCK_REGISTER_DELAY_CELLS CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER_UM \
     CLOCK_EARLY_GATE_SINKS CLOCK_BALANCE_CELL CLOCK_BALANCE_WINDOW_PS CLOCK_BALANCE_STEP_PS \
     CLOCK_BALANCE_PASSES SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_MAX_BUFFER_PERCENT \
-    ROUTING_LAYER_ADJUSTMENTS DECAP_CELLS DETAIL_ROUTE_ITERATIONS FILL_CELLS PHYSICAL_ONLY_CELLS \
+    ROUTING_LAYER_ADJUSTMENTS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS DECAP_CELLS DETAIL_ROUTE_ITERATIONS FILL_CELLS PHYSICAL_ONLY_CELLS \
     GDS_ALLOW_EMPTY CLOCK_INSERTION_MAX_PS CLOCK_SKEW_MAX_PS
 
 # Each stage's settings enter its stamp as values, so an edit elsewhere in
 # these files reruns nothing.
 POST_TCL := flow/settings.tcl flow/corners.tcl flow/stage_report.tcl
 
-.PHONY: scan-stitch cts grt route finish gds views clock-report
+.PHONY: scan-stitch cts grt route eco finish gds views clock-report picture-final
 
 scan-stitch: $(FLOW_DIR)/4_1_scan.odb
 cts: $(FLOW_DIR)/4_2_cts.odb
-grt route: $(FLOW_DIR)/5_2_route.odb
+grt: $(FLOW_DIR)/5_1_grt_repair.odb
+route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 views: $(FLOW_DIR)/$(DESIGN)_slow.lib $(FLOW_DIR)/$(DESIGN)_fast.lib
@@ -85,16 +94,31 @@ $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/4_1_scan.odb FORCE
 $(FLOW_DIR)/4_2_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call run,4_2_cts,$(OPENROAD) flow/cts.tcl)
 
-# Global route, repair, detailed route
-$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/4_2_cts.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/4_2_cts.odb flow/route.tcl $(SDC_FILES) $(POST_TCL) -- $(ROUTE_SETTINGS)
+# Global route, repair on its parasitics, decap and fill
+$(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/4_2_cts.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/4_2_cts.odb flow/grt.tcl $(SDC_FILES) $(POST_TCL) -- $(GRT_SETTINGS)
 
-$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/route.stamp
-	$(call run,5_route,$(OPENROAD) flow/route.tcl)
+$(FLOW_DIR)/5_1_grt_repair.odb: $(FLOW_DIR)/grt.stamp
+	$(call run,5_1_grt,$(OPENROAD) flow/grt.tcl)
+
+# Detailed route. It is most of the run and scales with threads, so it has a
+# thread count of its own, pinned, since its result depends on it.
+$(FLOW_DIR)/droute.stamp: $(FLOW_DIR)/5_1_grt_repair.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/5_1_grt_repair.odb flow/droute.tcl flow/settings.tcl -- $(DROUTE_SETTINGS)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/droute.stamp
+	$(call run,5_2_route,openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/droute.tcl)
+
+# ECO on the routed database, which repairs only when extracted timing misses
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/5_2_route.odb flow/eco.tcl $(SDC_FILES) $(POST_TCL) -- $(ECO_SETTINGS)
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.stamp
+	$(call run,5_3_eco,openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
 
 # Fill, final database, DEF, netlist and abstract
-$(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/5_2_route.odb flow/finish.tcl $(POST_TCL) -- $(FILL_CELLS) $(PHYSICAL_ONLY_CELLS)
+$(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl $(POST_TCL) -- $(FILL_CELLS) $(PHYSICAL_ONLY_CELLS)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/finish.stamp
 	$(call run,6_finish,$(OPENROAD) flow/finish.tcl)
@@ -109,6 +133,11 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
 	$(call run,6_gds,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FLOW_DIR)/6_final.def \
 	    -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt \
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+# Picture of the routed layout from the GDS, with the wiring layers shown
+picture-final: $(FLOW_DIR)/6_final.png
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.gds flow/gds_picture.py
+	$(call run,6_picture,klayout -zz -rd gds_file=$< -rd png_file=$@ -rd width=1600 -rd height=820 -r flow/gds_picture.py)
 
 # Hand-off views, one session a corner. Their SDC is the functional one without
 # driving cells, beside a copy of the crossings that it sources.

@@ -1,4 +1,4 @@
-# Global route, repair on its parasitics, decap, detailed route
+# Global route, repair on its parasitics, decap and fill ahead of detailed routing
 source flow/corners.tcl
 load_corners $flow_dir/4_2_cts.odb {slow fast}
 set ::clock_tree_built 1
@@ -44,9 +44,7 @@ stage_report $flow_dir/reports/5_1_grt_repair
 filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 check_placement
 
-save_checkpoint 5_1_grt_repair
+# Repair buffers, decap and fill get their supply pins by the grid's rules
+global_connect
 
-# The layers come from set_routing_layers above
-detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt \
-    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
-save_checkpoint 5_2_route
+save_checkpoint 5_1_grt_repair

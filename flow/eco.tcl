@@ -1,0 +1,125 @@
+# ECO on the routed database: extract, time both corners, and when setup or
+# hold misses remain, repair them, place only the new and resized cells,
+# reroute only the nets whose pins changed, and extract again.
+source flow/corners.tcl
+load_corners $flow_dir/5_2_route.odb {slow fast}
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+
+# As in global route: the TX window is balanced by hand and judged one corner
+# at a time, since with both corners loaded the forwarded clocks mix them.
+set_false_path -to [get_ports {tx_data0* tx_data1*}]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source flow/stage_report.tcl
+
+set block [ord::get_db_block]
+set rules $platform/rcx_patterns.rules
+
+# The kit has one extraction corner, so both timing corners read one SPEF.
+proc extract_both {name} {
+    extract_parasitics -ext_model_file $::rules
+    write_spef $::flow_dir/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::flow_dir/$name.spef
+    }
+}
+
+proc worst {delay} {
+    set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+}
+
+extract_both 5_3_eco_before
+stage_report $flow_dir/reports/5_3_eco_before
+set setup_before [worst max]
+set hold_before [worst min]
+puts [format "ECO: before, worst setup %.1f ps, worst hold %.1f ps" $setup_before $hold_before]
+
+if {$setup_before >= $::env(ECO_SETUP_MARGIN_PS) && $hold_before >= $::env(ECO_HOLD_MARGIN_PS)} {
+    puts "ECO: nothing to repair"
+    save_checkpoint 5_3_eco
+    exit
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Decap and fill make way, then the rest is noted as it stands
+remove_fillers
+# Where each cell stands and what it is, before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+if {$setup_before < $::env(ECO_SETUP_MARGIN_PS)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence "sizeup,swap,buffer"
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+
+# Only new and resized cells move: the rest are locked while they are legalized.
+set unchanged {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend unchanged $inst
+    }
+}
+detailed_placement
+foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets of every cell that is new, moved or resized lose their wires, and
+# the router takes them again from the incremental guides.
+set touched [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr changed_cells
+    }
+}
+set destroyed 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "ECO: $changed_cells cells new, moved, resized or removed; wires of $destroyed nets destroyed"
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_3_eco_congestion.rpt
+
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+check_placement
+global_connect
+
+detailed_route -output_drc $flow_dir/reports/5_3_eco_drc.rpt \
+    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+
+extract_both 5_3_eco_after
+stage_report $flow_dir/reports/5_3_eco_after
+puts [format "ECO: after, worst setup %.1f ps, worst hold %.1f ps" [worst max] [worst min]]
+save_checkpoint 5_3_eco

@@ -75,7 +75,7 @@ mutant and coverage figures from commit 3cc7308.
 |---|---|
 | `scripts/ci_test.sh` | the test command: sign-off of the sources, bench and mutants, the flow through global placement with its landing checks, the early sign-off run on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan flops and global placement, under `build/flow/` |
-| `make gds views` | scan chains, clock trees, repair, routing, fill, GDS and the hand-off views |
+| `make gds views` | scan chains, clock trees, repair, global route, detailed route (`ROUTE_THREADS`, 12), the ECO on extracted timing, fill, GDS and the hand-off views |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/galena_rmp.toml` and the project's own checks |
 | `make model` | the Murphi models and the reference model's self-test (outside CI) |
 
