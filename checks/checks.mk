@@ -8,7 +8,7 @@ CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 CHECK_CORNERS := slow fast
 
-.PHONY: own-checks check-xcheck check-scan check-gray check-vt check-lanes
+.PHONY: own-checks check-xcheck check-scan check-gray check-vt check-lanes doc-lanes
 
 own-checks:
 	@status=0; for target in check-xcheck check-scan check-gray check-vt check-lanes; do \
@@ -56,3 +56,7 @@ check-vt:
 	        > $(CHECKS_DIR)/write_def.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/write_def.log; exit 1; }; \
 	fi; \
 	python3 checks/vt_util.py --def $$def --floorplan $(FLOW_DIR)/reports/floorplan.json
+
+# The lane table's page in doc/, from the last check-lanes run
+doc-lanes: check-lanes
+	cp $(CHECKS_DIR)/lane_table.rst doc/lane_table.rst

@@ -35,9 +35,13 @@ extract_both 5_3_eco_before
 stage_report $flow_dir/reports/5_3_eco_before
 set setup_before [worst max]
 set hold_before [worst min]
-puts [format "ECO: before, worst setup %.1f ps, worst hold %.1f ps" $setup_before $hold_before]
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+puts [format "ECO: before, worst setup %.1f ps, worst hold %.1f ps, %d slew, capacitance or fanout misses" \
+    $setup_before $hold_before $electrical_before]
 
-if {$setup_before >= $::env(ECO_SETUP_MARGIN_PS) && $hold_before >= $::env(ECO_HOLD_MARGIN_PS)} {
+if {$setup_before >= $::env(ECO_SETUP_MARGIN_PS) && $hold_before >= $::env(ECO_HOLD_MARGIN_PS)
+    && $electrical_before == 0} {
     puts "ECO: nothing to repair"
     save_checkpoint 5_3_eco
     exit
@@ -58,6 +62,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+if {$electrical_before > 0} {
+    repair_design
+}
 if {$setup_before < $::env(ECO_SETUP_MARGIN_PS)} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence "sizeup,swap,buffer"
 }
@@ -121,5 +128,7 @@ detailed_route -output_drc $flow_dir/reports/5_3_eco_drc.rpt \
 
 extract_both 5_3_eco_after
 stage_report $flow_dir/reports/5_3_eco_after
-puts [format "ECO: after, worst setup %.1f ps, worst hold %.1f ps" [worst max] [worst min]]
+puts [format "ECO: after, worst setup %.1f ps, worst hold %.1f ps, %d slew, capacitance or fanout misses" \
+    [worst max] [worst min] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]]
 save_checkpoint 5_3_eco
