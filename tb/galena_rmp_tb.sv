@@ -809,6 +809,7 @@ module galena_rmp_tb;
   localparam int INJECT_BAD_KIND = 6;
   localparam int INJECT_LANE_ALIGN = 7;
   localparam int INJECT_CUT_LINE = 8;
+  localparam int INJECT_NEAR_ALIGN = 9;
   int far_inject = INJECT_NONE;
   int far_inject_value = 0;
   longint far_inject_cycle = 0;
@@ -1276,6 +1277,8 @@ module galena_rmp_tb;
 
   function automatic logic [127:0] far_injected();
     logic [127:0] flit;
+    logic [63:0] word;
+    logic [63:0] near;
     int index;
     flit = '0;
     flit[3:0] = KIND_HDR;
@@ -1311,6 +1314,13 @@ module galena_rmp_tb;
         flit[3:0] = 4'h5;
       INJECT_LANE_ALIGN:
         flit = {align_word(far_sequence, 1'b1), 64'h0};
+      // the value names the lane whose word loses its ALIGN kind
+      INJECT_NEAR_ALIGN: begin
+        word = align_word(far_sequence, 1'b1);
+        near = word;
+        near[3:0] = 4'(pick(0, 14));
+        flit = far_inject_value == 0 ? {word, near} : {near, word};
+      end
       INJECT_CUT_LINE: begin
         index = -1;
         foreach (far_held[i])
@@ -2275,6 +2285,7 @@ module galena_rmp_tb;
     expect_read(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after both resets together");
     core_cycles(600);
     resets_in_scan_mode();
+    resets_just_before_scan_mode();
     finish_run();
   endtask
 
@@ -2321,6 +2332,41 @@ module galena_rmp_tb;
     expect_read(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after resets in scan mode");
     expect_read(REG_LINK_RESETS, count_before, 32'h0000_FFFF, "LINK_RESETS after resets in scan mode");
     expect_read(REG_STATUS, 32'h1, 32'h0000_0001, "link after resets in scan mode");
+  endtask
+
+  // Every reset input falls 0.2 ns before scan_mode rises, early in a
+  // core_clk and a pclk period. Logic would enter reset edges later, and by
+  // then scan_mode holds every synchronizer output inactive, so nothing may
+  // change.
+  task automatic resets_just_before_scan_mode();
+    logic [31:0] limits;
+    logic [31:0] count_before;
+    limits = 32'h3579_BDF2;
+    set_limits(limits);
+    traffic_on(20, 60);
+    reserved_share = 0;
+    core_cycles(200);
+    read_register(REG_LINK_RESETS, count_before);
+    @(posedge pclk);
+    @(posedge core_clk);
+    #(0.1);
+    core_rst_n = 1'b0;
+    rx_rst_n0 = 1'b0;
+    rx_rst_n1 = 1'b0;
+    presetn = 1'b0;
+    #(0.2);
+    scan_mode = 1'b1;
+    core_cycles(90);
+    core_rst_n = 1'b1;
+    rx_rst_n0 = 1'b1;
+    rx_rst_n1 = 1'b1;
+    presetn = 1'b1;
+    core_cycles(50);
+    scan_mode = 1'b0;
+    core_cycles(300);
+    expect_read(REG_CREDIT_LIMIT, limits, 32'hFFFF_FFFF, "CREDIT_LIMIT after resets just before scan mode");
+    expect_read(REG_LINK_RESETS, count_before, 32'h0000_FFFF, "LINK_RESETS after resets just before scan mode");
+    expect_read(REG_STATUS, 32'h1, 32'h0000_000F, "STATUS after resets just before scan mode");
   endtask
 
   // ------------------------------------------------------------------
@@ -2386,6 +2432,8 @@ module galena_rmp_tb;
     order = make_order(OP_WRITE, 21);
     send(order, later);
     set_ctrl(32'h3);
+    near_align_while_aligned(1);
+    near_align_while_aligned(0);
     core_cycles(700);
     if (far_port_up_seen)
       fail("the link came up while an accepted write still waited for its beats");
@@ -2424,6 +2472,29 @@ module galena_rmp_tb;
       cut_read_over_lane_reset(offset);
     lane_overflow();
     finish_run();
+  endtask
+
+  // A write still owed beats holds the port in the aligned phase, where the
+  // far side is already up. It sends one flit whose lanes no longer match: an
+  // ALIGN word on one lane, and on the other the same word under another
+  // kind, which is not an ALIGN word. Training must start again.
+  task automatic near_align_while_aligned(input int lane);
+    longint limit;
+    limit = cycle + 2000;
+    while (!(link_resets_armed == 0 && far_state == FAR_UP && !far_port_up_seen) && cycle < limit)
+      @(posedge core_clk);
+    if (cycle >= limit) begin
+      fail("the port never held the link in its aligned phase");
+      return;
+    end
+    core_cycles(pick(10, 40));
+    arm_link_reset(1'b0);
+    far_inject_value = lane;
+    far_inject = INJECT_NEAR_ALIGN;
+    link_reset_applied(300);
+    limit = cycle + 400;
+    while (link_resets_armed > 0 && cycle < limit)
+      @(posedge core_clk);
   endtask
 
   // A read whose line the far side cut with ALIGN must be answered with an
