@@ -1,5 +1,5 @@
-# ECO on the routed database: extract, time both corners, and when setup or
-# hold misses remain, repair them, place only the new and resized cells,
+# ECO on the routed database: time both corners on its extracted parasitics,
+# and when misses remain, repair them, place only the new and resized cells,
 # reroute only the nets whose pins changed, and extract again.
 source flow/corners.tcl
 load_corners $flow_dir/5_2_route.odb {slow fast}
@@ -15,14 +15,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 source flow/stage_report.tcl
 
 set block [ord::get_db_block]
-set rules $platform/rcx_patterns.rules
 
 # The kit has one extraction corner, so both timing corners read one SPEF.
-proc extract_both {name} {
-    extract_parasitics -ext_model_file $::rules
-    write_spef $::flow_dir/$name.spef
+proc read_parasitics {spef} {
     foreach corner {slow fast} {
-        read_spef -corner $corner $::flow_dir/$name.spef
+        read_spef -corner $corner $spef
     }
 }
 
@@ -31,7 +28,7 @@ proc worst {delay} {
     return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
 }
 
-extract_both 5_3_eco_before
+read_parasitics $flow_dir/5_2_route.spef
 stage_report $flow_dir/reports/5_3_eco_before
 set setup_before [worst max]
 set hold_before [worst min]
@@ -126,9 +123,12 @@ global_connect
 detailed_route -output_drc $flow_dir/reports/5_3_eco_drc.rpt \
     -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 
-extract_both 5_3_eco_after
+# Saved before extraction, which drops the router's patches
+save_checkpoint 5_3_eco
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/5_3_eco.spef
+read_parasitics $flow_dir/5_3_eco.spef
 stage_report $flow_dir/reports/5_3_eco_after
 puts [format "ECO: after, worst setup %.1f ps, worst hold %.1f ps, %d slew, capacitance or fanout misses" \
     [worst max] [worst min] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]]
-save_checkpoint 5_3_eco

@@ -111,9 +111,11 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/droute.stamp
 
 # ECO on the routed database, which repairs only when extracted timing misses
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/5_2_route.odb flow/eco.tcl $(SDC_FILES) $(POST_TCL) -- $(ECO_SETTINGS)
+	@$(STAMP) $@ $(FLOW_DIR)/5_2_route.odb flow/extract.tcl flow/eco.tcl $(SDC_FILES) $(POST_TCL) -- $(ECO_SETTINGS)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.stamp
+	$(call run,5_2_extract,EXTRACT_DB=$(FLOW_DIR)/5_2_route.odb EXTRACT_SPEF=$(FLOW_DIR)/5_2_route.spef \
+	    $(OPENROAD) flow/extract.tcl)
 	$(call run,5_3_eco,openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
 
 # Fill, final database, DEF, netlist and abstract
