@@ -33,7 +33,9 @@ ROUTING_LAYER_ADJUSTMENTS = M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.15 M7 0.15
 # Each threshold flavour has its own implant, so each needs decap and fill of its own
 FLAVOURS = L R SL
 DECAP_CELLS = $(foreach flavour,$(FLAVOURS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(flavour)))
-DETAIL_ROUTE_ITERATIONS = 64
+# Stop after the first stubborn-tiles pass (iteration 8): a full 64-iteration run at 12 threads
+# was still at 21-30 violations after 5.5 hours (iterations 8-38 moved between 21 and 61).
+DETAIL_ROUTE_ITERATIONS = 9
 ROUTE_THREADS = 12
 GRT_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_LAYER_ADJUSTMENTS) \
     $(DECAP_CELLS) $(FILL_CELLS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_MAX_BUFFER_PERCENT) \

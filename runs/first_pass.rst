@@ -133,8 +133,59 @@ The next detailed route ran on 6 threads. Its first pass reported::
     Completing 40% with 6539 violations.
     elapsed time = 00:12:44, memory = 14876.94 (MB).
 
-It had not finished when these records were written, so there is no routed
-database, GDS or extracted timing yet. At that rate the first pass alone takes
-about half an hour, so the next run should use more threads for this stage
-and be judged on how fast the violations fall over the first iterations.
+It had not finished when these records were written. At that rate the first
+pass alone takes about half an hour, so the next run gave this stage 12
+threads of its own (``ROUTE_THREADS``).
 
+Detailed route to 64 iterations
+-------------------------------
+
+On 12 threads, from 5_1_grt_repair.odb, the detailed router's own counts
+after each iteration were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iterations
+     - Violations
+     - Time
+   * - 0, 1, 2
+     - 27,970, 6,359, 5,707
+     - about 34, 35 and 33 minutes
+   * - 3, 4, 5
+     - 586, 209, 59
+     - about 15 minutes together
+   * - 6 to 16
+     - 56, 56, 27 (first stubborn-tiles pass), 27, 27, 27, 27, 24
+     - 8 to 14 minutes each
+   * - 17 to 38
+     - between 21 and 61, back to 61 at each optimization pass
+     - 8 to 14 minutes each
+
+From iteration 8 on, the count stayed at 21 to 30 (61 at most, right after
+the router's periodic optimization passes), all of them rectangle-only
+violations on M4 and M5::
+
+    [INFO DRT-0199]   Number of violations = 24.
+    Viol/Layer          M4     M5
+    Rect Only            6     18
+    [INFO DRT-0267] cpu time = 02:34:39, elapsed time = 00:13:57, memory = 22259.20 (MB), peak = 27158.25 (MB)
+    ...
+    [INFO DRT-0199]   Number of violations = 21.
+    Viol/Layer          M4     M5
+    Rect Only            3     18
+
+The total wire length stayed at 525,100 um and the via count at 679,000.
+The run was still in iteration 38, 5.5 hours in, when it was stopped, so it
+left no routed database and no violation report. Detailed routing now stops
+after iteration 8 (``DETAIL_ROUTE_ITERATIONS = 9``), the first stubborn-tiles
+pass, where the count had reached the level that 30 more iterations did not
+improve. The rest are left to the violation report of that run, which names
+each one's place, and to the ECO stage.
+
+The router's first three iterations take most of the time (about 100
+minutes) and begin with 28,000 violations, most of them M2 end-of-line
+keep-out. ``signoff help closing`` gives about 50 minutes of detailed
+routing for a flat block of 59,000 cells on this kit on 8 cores, so this is
+two to three times that. The cause (pin access in the dense rows,
+or guides crowded onto M2) has not been found yet.
