@@ -47,7 +47,7 @@ made yet, and every check it has not judged stands in `signoff/pending`.
 | SLVT share | <= 32% | 4.3% | cts_5 |
 | static IR drop, 3 mW per macro | <= 2% per rail | not measured yet | |
 | layers | M1 to M7 | M1 to M7 (floorplan check) | place_5 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off `--only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (survivors answered in `runs/bench_mutants.rst`) | sign-off `--only mutants`, commit a9d17d0 |
 | coverage | 90% of lines and branches | 99.87% and 99.41% | sign-off `--only coverage` |
 
 ## What is closed and what is open
@@ -60,14 +60,18 @@ global placement in CI, with its landing and floorplan checks; scan chains
 that shift in simulation; and a clock tree inside its insertion and skew
 limits.
 
+**RTL freeze** is declared at commit ff1e11c (`runs/rtl_freeze.rst`): from
+there on a change to `rtl/` needs a reason from a report, a review finding or
+a failing test.
+
 Open: detailed routing, GDS and the hand-off views have not yet
 completed, so no whole sign-off run has been made and the design is not
 signed off. The lane table and the IR drop wait for the extracted database.
-RTL freeze has not been declared. Each open item is a row of
+Each open item is a row of
 `signoff/pending`. The placement, clock-tree and global-route figures above come from the
 RTL and flow of commit ff1e11c, with the fill of commit 0bee2bd (nothing
 before the route stage has changed since), and the bench,
-mutant and coverage figures from commit 3cc7308.
+mutant and coverage figures from commit a9d17d0.
 
 ## Building
 
