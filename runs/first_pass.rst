@@ -189,3 +189,51 @@ keep-out. ``signoff help closing`` gives about 50 minutes of detailed
 routing for a flat block of 59,000 cells on this kit on 8 cores, so this is
 two to three times that. The cause (pin access in the dense rows,
 or guides crowded onto M2) has not been found yet.
+
+Detailed route to iteration 8 and extracted timing (run route_6)
+---------------------------------------------------------------
+
+The same detailed route, ended after iteration 8, took 12,028 s on 12
+threads and repeated the counts of the longer run exactly (27,970, 6,359,
+5,707, 586, 209, 59, 56, 56, 27). It saved 5_2_route.odb with 27
+violations::
+
+    [INFO DRT-0199]   Number of violations = 27.
+    Viol/Layer          M4     M5
+    Rect Only            9     18
+
+The violation report names only five nets, all of them on the core_clk trunk
+and H-tree: clock_centre_net (9), clock_nw_net (6),
+clock_root_core_clk_net (6), clock_nw_gates_net (3) and clock_sw_gates_net
+(3), three markers at each of nine places, each a few tens of nanometres at a
+via or jog. These are the nets that ``flow/cts.tcl`` gives the non-default
+rule ``clock_trunk`` (double width and spacing on M2 to M7). A double-width
+wire that turns or lands on a via leaves a shape that is not a rectangle, and
+the kit's M2 to M5 carry RECTONLY, so the router cannot clear them by
+rerouting. The fix for the next run is to take the double width off the
+trunk rule (keeping the double spacing), or to strip the rule from those five
+nets in the ECO and route them again; neither has been run yet.
+
+Extraction (``flow/extract.tcl``, 69 s) and the ECO stage's first report on
+the extracted parasitics gave::
+
+    corner check    WNS (ps)     TNS (ps)  failing
+    slow   setup       -39.3       -672.2       42
+    slow   hold         24.0          0.0        0
+    fast   setup       239.3          0.0        0
+    fast   hold        -11.7        -98.0       34
+    ECO: before, worst setup -39.3 ps, worst hold -11.7 ps, 557 slew, capacitance or fanout misses
+
+Setup at SS lost 49.5 ps from global route (+10.2 ps, run grt_5) and hold at
+FF 15.8 ps (+4.1 ps), against the 20 to 45 ps that setup gained in the cases
+that ``signoff help closing`` reports for this kit. The worst paths were not read
+before these records were written. The ECO stage started its repair on these
+figures and was stopped unfinished.
+
+On the same parasitics the lane table (``checks/lane_table.tcl``, draft page
+in ``doc/lane_table.rst``) has both RX lanes inside their margins (hold at
+least 24.2 ps at SS) and TX lane 1 inside its window, while TX lane 0 at SS
+spans -60.1 to +33.5 ps and misses the early edge by 0.1 ps (tx_data0[9]).
+The Gray pointer buses (``checks/gray_bus.tcl``) reach at most 130.4 ps with
+a spread of at most 23.9 ps at SS. The excerpts are in
+``runs/excerpts/route_6.txt``.

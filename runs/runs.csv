@@ -12,3 +12,4 @@ place_4,place,48,42017,37955,44217,-25.3,-36.0,-59.1,12.1,0.0999,,10677,58.4,pla
 place_5,place,48,41697,37726,43721,-7.8,-7.8,-47.6,11.6,,,10613,58.1,first_pass.rst
 cts_5,cts,48,41697,37726,51830,17.1,0.0,,5.5,,,,,first_pass.rst
 grt_5,grt,48,41697,37726,53623,10.2,0.0,,4.1,0,,,,first_pass.rst
+route_6,route,48,41697,37726,53623,-39.3,-672.2,,-11.7,,27,,,first_pass.rst

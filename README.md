@@ -31,6 +31,8 @@ made yet, and every check it has not judged stands in `signoff/pending`.
 | core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | -7.8 ps placed (ideal clocks), +17.1 ps after the clock tree, +10.2 ps after global route | place_5, cts_5, grt_5 |
 | hold at SS and FF | >= 0 | +13.6 ps and +4.1 ps after global route | grt_5 |
 | global route overflow | 0 | 0 on every layer | grt_5 |
+| setup and hold on extracted parasitics, before the ECO | >= 0 | setup -39.3 ps at SS (42 endpoints), hold -11.7 ps at FF (34 endpoints); 557 slew, capacitance or fanout misses | route_6 |
+| detailed route violations | 0 | 27 rect-only (M4, M5), all on the core_clk trunk nets with the double-width rule | route_6 |
 | read return rate | <= 600 cycles per 100 lines | 598.5 | bench `+test=workload +seed=1` |
 | write rate, concurrently | <= 600 cycles per 100 lines | 597.8 | bench `+test=workload +seed=1` |
 | round trip of that run | >= 3 x 48 - 4 = 140 cycles | 142.6 | bench `+test=workload +seed=1` |
@@ -41,9 +43,9 @@ made yet, and every check it has not judged stands in `signoff/pending`.
 | core_clk insertion | <= 350 ps | 268 to 331 ps at SS, 184 to 251 ps at FF | cts_5 |
 | core_clk skew | <= 80 ps | 63 ps at SS, 67 ps at FF | cts_5 |
 | rx_clk skew within a lane | <= 80 ps | 56 and 55 ps at SS | cts_5 |
-| Gray pointer buses | <= 600 ps, spread <= 400 ps | at most 127 ps, spread at most 24 ps at SS | cts_5 |
-| TX data to forwarded clock | within +/-60 ps | lane 0 -58.9 to +31.0 ps, lane 1 -50.7 to +40.1 ps at SS | cts_5 |
-| RX capture margin at the pins | >= 0 | setup 655 ps, hold 13 ps (lane 1) at SS | cts_5 |
+| Gray pointer buses | <= 600 ps, spread <= 400 ps | at most 130.4 ps, spread at most 23.9 ps at SS, extracted | route_6 |
+| TX data to forwarded clock | within +/-60 ps | lane 0 -60.1 to +33.5 ps (0.1 ps outside), lane 1 -50.7 to +43.3 ps at SS, extracted (`doc/lane_table.rst`) | route_6 |
+| RX capture margin at the pins | >= 0 | setup 636.7 ps, hold 24.2 ps (lane 1) at SS, extracted | route_6 |
 | SLVT share | <= 32% | 4.3% | cts_5 |
 | static IR drop, 3 mW per macro | <= 2% per rail | not measured yet | |
 | layers | M1 to M7 | M1 to M7 (floorplan check) | place_5 |
@@ -64,13 +66,18 @@ limits.
 there on a change to `rtl/` needs a reason from a report, a review finding or
 a failing test.
 
-Open: detailed routing, GDS and the hand-off views have not yet
-completed, so no whole sign-off run has been made and the design is not
-signed off. The lane table and the IR drop wait for the extracted database.
+Open: detailed routing has a database (run route_6, `runs/first_pass.rst`)
+with 27 violations on the clock trunk and setup and hold misses on extracted
+parasitics; the ECO, fill, GDS and the hand-off views have not completed, so
+no whole sign-off run has been made, `make signoff` has not been run from a
+clean checkout, and the design is not signed off. The lane table is a first
+draft on the routed database before the ECO, with TX lane 0 0.1 ps outside
+its window at SS. The IR drop waits for the final database.
 Each open item is a row of
 `signoff/pending`. The placement, clock-tree and global-route figures above come from the
 RTL and flow of commit ff1e11c, with the fill of commit 0bee2bd (nothing
-before the route stage has changed since), and the bench,
+before the route stage has changed since), the route_6 figures from commit
+e469b30, and the bench,
 mutant and coverage figures from commit a9d17d0.
 
 ## Building
