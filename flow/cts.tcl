@@ -295,8 +295,12 @@ if {[llength $forward]} {
     set_dont_touch $forward
 }
 
-# Trunk and H-tree at double width and spacing
-create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M2:M7 *2}
+# Trunk and H-tree at double spacing, against crosstalk from the signal wires
+# beside them. The width stays the layer's own: the kit's M2 to M5 carry
+# RECTONLY, and a double-width wire that turns or lands on a via leaves an
+# L-shaped piece that the detailed router cannot clear (run route_6 kept 27
+# rect-only violations on M4 and M5, all on these nets).
+create_ndr -name clock_trunk -spacing {M2:M7 *2}
 foreach net [concat $trunk_nets [lmap {net x y} $register_taps {set net}] [lmap {net x y} $gate_taps {set net}]] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
