@@ -120,8 +120,55 @@ filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 check_placement
 global_connect
 
-detailed_route -output_drc $flow_dir/reports/5_3_eco_drc.rpt \
-    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+# Saved ahead of the router, so that a stop in it can be taken up again from here
+save_checkpoint 5_3_eco_placed
+
+# The router can stop with DRT-1231 (a pin without an access point) on a net
+# that the edits did not touch, whose old wire blocks the pin's access: the
+# named nets lose their wires too and the router runs again, at most three times.
+proc nets_named_in {block message} {
+    set nets [dict create]
+    foreach word [regexp -all -inline {[^\s(){}'"]+} $message] {
+        set word [string trimright $word ".,:;"]
+        foreach token [lsort -unique [list $word [string trim $word {[]}] [string map {\\ {}} $word]]] {
+            set net NULL
+            if {[string first / $token] > 0} {
+                set iterm [$block findITerm $token]
+                if {$iterm ne "NULL"} {
+                    set net [$iterm getNet]
+                }
+            }
+            if {$net eq "NULL"} {
+                set net [$block findNet $token]
+            }
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return $nets
+}
+for {set round 1} {1} {incr round} {
+    if {![catch {detailed_route -output_drc $flow_dir/reports/5_3_eco_drc.rpt \
+            -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1} message]} {
+        break
+    }
+    puts "ECO: detailed route stopped in round $round: $message"
+    if {$round >= 3 || [string first DRT-1231 $message] < 0} {
+        error "ECO: detailed route failed: $message"
+    }
+    set blocked [nets_named_in $block $message]
+    if {[dict size $blocked] == 0} {
+        error "ECO: DRT-1231 names no net or pin of the design: $message"
+    }
+    dict for {name net} $blocked {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO: wires of [dict size $blocked] nets named by DRT-1231 destroyed: [dict keys $blocked]"
+}
 
 # Saved before extraction, which drops the router's patches
 save_checkpoint 5_3_eco
