@@ -1,5 +1,8 @@
 include = "signoff/galena_rmp.limits.toml"
 design = "design.json"
+# A flat block of about 54,000 placed cells: the gate-level simulation and the
+# layout checks get three times the tools' usual time before they count as failed.
+patience = 3
 
 [vars]
 flow = "build/flow"
