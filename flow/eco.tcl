@@ -11,6 +11,10 @@ unset_case_analysis [get_ports scan_en]
 # at a time, since with both corners loaded the forwarded clocks mix them.
 set_false_path -to [get_ports {tx_data0* tx_data1*}]
 set_propagated_clock [all_clocks]
+# The layer RC of the other stages: the repair needs a wire resistance to
+# judge the length of new wires (RSZ-0089 without it), while the timing of
+# the routed nets comes from the SPEF.
+set_flow_rc
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/stage_report.tcl
 
