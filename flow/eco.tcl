@@ -63,6 +63,15 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# The scan-enable leaf nets keep their wires. In the clean build, rebuffering
+# them moved SE pins onto new nets whose pins then had no access point
+# (DRT-1231) among the routed wires around them. Both sign-off modes hold
+# scan_en constant; their slew stands in the electrical report.
+set scan_enable_nets [get_nets -quiet -of_objects [get_pins -quiet */SE]]
+if {[llength $scan_enable_nets] > 0} {
+    set_dont_touch $scan_enable_nets
+}
+puts "ECO: [llength $scan_enable_nets] scan-enable nets kept as routed"
 if {$electrical_before > 0} {
     repair_design
 }
@@ -130,6 +139,60 @@ save_checkpoint 5_3_eco_placed
 # The router can stop with DRT-1231 (a pin without an access point) on a net
 # that the edits did not touch, whose old wire blocks the pin's access: the
 # named nets lose their wires too and the router runs again, at most three times.
+# The router prints the pins in its log, not in the error it raises: the
+# stage's log is read for them. Besides the named pin's own net, the nets of
+# every cell within a micron of its cell lose their wires, since those are
+# what can cover its access points.
+proc blocked_pins_in_log {log} {
+    set pins {}
+    if {[file exists $log]} {
+        set f [open $log]
+        foreach line [split [read $f] "\n"] {
+            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+                lappend pins $pin
+            }
+        }
+        close $f
+    }
+    return [lsort -unique $pins]
+}
+proc nets_around_pins {block pins} {
+    set nets [dict create]
+    set boxes {}
+    set margin [$block getDbUnitsPerMicron]
+    foreach pin $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ {}} $pin]]
+        }
+        if {$iterm eq "NULL"} {
+            puts "ECO: no pin $pin in the design"
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    if {$boxes eq {}} {
+        return $nets
+    }
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach b $boxes {
+            lassign $b x0 y0 x1 y1
+            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                        dict set nets [$net getName] $net
+                    }
+                }
+                break
+            }
+        }
+    }
+    return $nets
+}
 proc nets_named_in {block message} {
     set nets [dict create]
     foreach word [regexp -all -inline {[^\s(){}'"]+} $message] {
@@ -162,6 +225,9 @@ for {set round 1} {1} {incr round} {
         error "ECO: detailed route failed: $message"
     }
     set blocked [nets_named_in $block $message]
+    set pins [blocked_pins_in_log $flow_dir/logs/5_3_eco.log]
+    puts "ECO: pins without an access point: $pins"
+    set blocked [dict merge $blocked [nets_around_pins $block $pins]]
     if {[dict size $blocked] == 0} {
         error "ECO: DRT-1231 names no net or pin of the design: $message"
     }
