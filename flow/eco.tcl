@@ -47,6 +47,11 @@ if {$setup_before >= $::env(ECO_SETUP_MARGIN_PS) && $hold_before >= $::env(ECO_H
     save_checkpoint 5_3_eco
     exit
 }
+if {!$::env(ECO_REPAIR)} {
+    puts "ECO: repair is off (ECO_REPAIR = 0): the routed database goes on unchanged, with the misses above"
+    save_checkpoint 5_3_eco
+    exit
+}
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)

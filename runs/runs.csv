@@ -13,3 +13,5 @@ place_5,place,48,41697,37726,43721,-7.8,-7.8,-47.6,11.6,,,10613,58.1,first_pass.
 cts_5,cts,48,41697,37726,51830,17.1,0.0,,5.5,,,,,first_pass.rst
 grt_5,grt,48,41697,37726,53623,10.2,0.0,,4.1,0,,,,first_pass.rst
 route_6,route,48,41697,37726,53623,-39.3,-672.2,,-11.7,,27,,,first_pass.rst
+grt_7,grt,48,41697,37726,53747,14.8,0.0,,3.1,0,,,,first_pass.rst
+route_7,route,48,41697,37726,53747,-48.3,-1013.9,,-3.5,,0,,,first_pass.rst
