@@ -53,6 +53,34 @@ name = "tx_data*"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
 
+# Scan ports, added at layout. In the functional mode they stand idle and
+# keep the budget of the fabric ports; in shift they have the slow tester's
+# budget of the shift SDC. They are optional, since the placed database
+# of the early run has no scan ports yet.
+[[timing.port]]
+name = "scan_in*"
+optional = true
+modes = ["func"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "scan_out*"
+optional = true
+modes = ["func"]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "scan_in*"
+optional = true
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+optional = true
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
 # Macros, with a typical view only
 [[macro]]
 name = "fakeregfile_64x64"
