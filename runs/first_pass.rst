@@ -237,3 +237,227 @@ spans -60.1 to +33.5 ps and misses the early edge by 0.1 ps (tx_data0[9]).
 The Gray pointer buses (``checks/gray_bus.tcl``) reach at most 130.4 ps with
 a spread of at most 23.9 ps at SS. The excerpts are in
 ``runs/excerpts/route_6.txt``.
+
+Clean build to GDS and sign-off (runs grt_7, route_7, eco_7)
+-------------------------------------------------------------
+
+``make signoff NUM_CORES=8`` ran in a fresh clone on an empty build folder,
+from commit 9137f31 (the trunk rule with double spacing and single width,
+commit 4bf07e9). The ECO stage stopped twice (below); after each fix the same
+clone was brought to the new commit and ``make signoff`` started again, and
+since each stage's stamp holds the content of its inputs, only extraction and
+the ECO ran again. The last start was at commit e27ec16, whose stages before
+the ECO are those of 9137f31. Every stage up to global route repeated the earlier runs'
+figures exactly (placement -7.8 ps at SS with ideal clocks as in place_5;
+after the tree +17.1 ps setup at SS and +5.5 ps hold at FF, 51,830 cells, as
+in cts_5). Stage times on this machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+   * - synthesis, floorplan, macros, pins, grid, scan flops
+     - 51, 14, 12, 10, 51, 14
+   * - global placement
+     - 599
+   * - scan chains
+     - 55
+   * - clock trees and repair
+     - 559
+   * - global route, repair, decap and fill
+     - 843
+   * - detailed route (12 threads)
+     - 11,540
+   * - extraction
+     - 33 to 40
+
+Global route (run grt_7) had no overflow on any layer (M2 49.6%, M3 53.2%, M4
+40.7% of the resources) and 621,818 um of wire; after repair on its
+parasitics, setup WNS was +14.8 ps at SS and hold +3.1 ps at FF, with 53,747
+cells (14,974 buffers, 4.2% SLVT).
+
+Detailed route (run route_7) ended with no violations after iteration 7::
+
+    [INFO DRT-0195] Start 7th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 31:36:47, elapsed time = 03:07:51, memory = 18243.25 (MB), peak = 23820.25 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - violations
+     - 26,793
+     - 6,138
+     - 5,196
+     - 316
+     - 39
+     - 4
+     - 4
+     - 0
+   * - minutes
+     - 34.5
+     - 48.8
+     - 44.1
+     - 28.5
+     - 14.2
+     - 4.5
+     - 1.9
+     - 11.2
+
+Without the double width on the trunk, the rect-only violations of route_6
+did not appear: the fix of commit 4bf07e9 is confirmed. Wire length is
+524,733 um with 675,911 vias.
+
+Setup lost between global route and extraction
+----------------------------------------------
+
+Extraction of the routed database (``flow/extract.tcl``) and the ECO stage's
+first report gave setup -48.3 ps at SS (50 endpoints, TNS -1,013.9 ps) and
+hold -3.5 ps at FF (2 endpoints), against +14.8 and +3.1 ps at global route:
+63 ps of setup lost, where ``signoff help closing`` reports gains of 20 to
+45 ps for this kit. ``flow/compare_paths.tcl`` listed the 30 worst endpoints
+on the extracted parasitics and timed the same endpoints on the global-route
+estimate of 5_1_grt_repair.odb. All but two are ``u_hazard_table.waiting[*]``
+(the others ``u_issue.last_grant[16]`` and ``[17]``). The worst, into
+``u_hazard_table.waiting[40]``, from ``u_hazard_table.request_address[19]``,
+stage by stage (slow corner, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of the path
+     - global route
+     - extracted
+   * - launch clock latency
+     - 314.2
+     - 304.4
+   * - INVx1 ``_68831_`` (13 loads)
+     - 97.4 (16.6 fF, slew 206)
+     - 109.7 (19.0 fF, slew 238)
+   * - BUFx5 ``place6077`` (16 loads)
+     - 90.1
+     - 115.8
+   * - OA33x2 ``_45516_`` after the BUFx24 ``place4946`` (48 loads)
+     - 117.7
+     - 151.4
+   * - clock to data pin, whole path
+     - 1,039.2
+     - 1,123.9
+   * - capture clock latency, common-path credit
+     - 263.2, 11.5
+     - 251.0, 11.2
+   * - slack
+     - +39.5
+     - -48.3
+
+The data path grew by 85 ps, two thirds of it on three stages that drive long
+nets with many loads (13, 16 and 48): the extracted resistance and
+capacitance of those wires exceed the layer RC that global route estimates
+with (``setRC.tcl`` with clock wires on M5). The clock came out 10 to 12 ps
+faster on both sides, which on this path costs 2 ps net. At global route
+the worst path into this flop started at a macro read port (+21.1 ps); the
+register path above had 18 ps more slack there and lost 88 ps with
+extraction. The fix that follows from
+this, not yet run, is to repair at global route with a setup margin near the
+loss (about 60 ps rather than 10) or with layer RC scaled to the extracted
+figures, and to split the 48-load net; the ECO covers the rest.
+
+ECO on the routed database (run eco_7)
+--------------------------------------
+
+The ECO stage (``flow/eco.tcl``) first stopped before any edit::
+
+    [ERROR RSZ-0089] Could not find a resistance value for any corner. Cannot evaluate max wire length for buffer.
+
+It now sets the flow's layer RC before repair, while the routed nets keep
+their extracted timing. On its estimate the repair then resized 36 cells
+(setup WNS +7.4 ps), inserted 30 hold buffers (hold +5.0 ps) and 7 buffers
+on 4 nets over their slew limit, and destroyed the wires of the 149 nets
+around the 71 changed cells. The detailed router, started on that database,
+went over the whole die again and stopped in its first iteration::
+
+    [ERROR DRT-1231] Pin u_hazard_table.g_entry\[40\].entry_write_flag_reg/SE does not have access point
+    [ERROR DRT-1231] Pin u_hazard_table.address\[2148\]_reg/SE does not have access point
+    ECO: detailed route stopped in round 1: DRT-1231
+
+The error that the router raises holds only its number, so the stage now
+reads the named pins from its log and destroys the wires of the 206 nets of
+every cell within a micron of them. Neither flop's neighbourhood had changed
+(the cells within 2 um stood the same in 5_2_route.odb and
+5_3_eco_placed.odb), and keeping every scan-enable leaf net as routed did not
+stop the error either. The second round passed the point of the first stop
+and ended iteration 0 after 28 minutes with 3,981 violations; it was still in
+iteration 1 after 19 more minutes, where the full route had taken 49
+minutes, and was stopped: at that pace the ECO would have taken about as long
+as the detailed route itself. ``ECO_REPAIR = 0`` now lets the routed
+database go on unchanged, with its extracted misses, so that the first pass
+reaches GDS and a whole sign-off run. A smaller ECO that the router can take
+incrementally, or more margin at global route (above), is open.
+
+
+Final database and the whole sign-off run (run final_7)
+-------------------------------------------------------
+
+With the ECO repair off, the finish stage (11 s), GDS (12 s), the two
+hand-off views (57 s each, one corner a session) and the picture
+(``runs/routed.png``) followed, and then ``scripts/signoff_all.sh``: the
+whole ``signoff run signoff/galena_rmp.toml`` in both modes and every corner,
+and the project's own checks. The run took 25 minutes on 8 threads. Its
+verdict was::
+
+    SIGNOFF FAIL galena_rmp (not signed off): 7 passed; failed: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, drc, lvs, corners, parasitics, constrained, exc...
+
+Every check named there after ``gatesim`` failed on one item only, its
+``pending/*`` row: the rows written before any whole run said "not yet run",
+and the command fails a row under which nothing fails. All their other items
+passed: gate-level simulation, equivalence, RTL and structure, crossings,
+placement, macros, grid, routing, antenna, power, DRC, LVS (metal and vias
+traced to the cells' pins; the kit has no device deck), corners, parasitics,
+constrained, exceptions. The checks that missed on their own items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Miss
+   * - slack
+     - setup -48.3 ps at SS in func (77 of 19,512 endpoints), the path of the
+       diagnosis above; output hold -8.4 ps at SS on tx_data0[14] (17 of
+       449); hold -3.5 ps at FF in func and shift (2 endpoints)
+   * - electrical
+     - slew over 320 ps on 333 to 484 pins by corner, worst 408 ps at FF, all
+       on scan-enable leaf nets (u_rx_lane1.entries[4][25]_reg/SE)
+   * - clocks
+     - clock slew at TT up to 161.1 ps against 60 ps at
+       u_hazard_table.request_valid_reg/CLK, 557 of 9,004 pins over
+   * - ir
+     - static drop 2.51% on VDD and 2.52% on VSS against 2%, at the macro
+       u_issue.u_read_tags.u_macro, with 3 mW per macro
+   * - sdc
+     - the 13 scan inputs and outputs, added at layout, had no
+       ``[[timing.port]]`` budget; entries were added after this run
+   * - record
+     - no runs/signoff.csv
+
+Of the project's own checks, the four-state reset check, the scan shift
+simulation, the Gray bus check and the SLVT share passed. The lane table
+(``doc/lane_table.rst``) has TX lane 0 at SS from -60.4 to +31.4 ps, 0.4 ps
+outside its window at tx_data0[14]; RX hold margin is at least 24.2 ps. The
+clock report on 6_final.odb has core_clk insertion of 254.7 to 345.6 ps at
+SS (inside 350) but skew of 90.9 ps at SS and 97.3 ps at FF against 80; the
+rx_clk skews are 53.2 and 49.4 ps at SS. The Gray pointer buses reach at
+most 130.6 ps with a spread of at most 23.9 ps at SS.
+
+``signoff/pending`` was then rewritten to hold only these misses, each with
+its figure, and ``scripts/signoff_all.sh`` ran again on the same build
+(section below). Excerpts of both are in ``runs/excerpts/final_7.txt``.

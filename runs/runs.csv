@@ -15,3 +15,5 @@ grt_5,grt,48,41697,37726,53623,10.2,0.0,,4.1,0,,,,first_pass.rst
 route_6,route,48,41697,37726,53623,-39.3,-672.2,,-11.7,,27,,,first_pass.rst
 grt_7,grt,48,41697,37726,53747,14.8,0.0,,3.1,0,,,,first_pass.rst
 route_7,route,48,41697,37726,53747,-48.3,-1013.9,,-3.5,,0,,,first_pass.rst
+eco_7,eco,48,41697,37726,53747,-48.3,-1013.9,,-3.5,,,,,first_pass.rst
+final_7,signoff,48,41697,37726,53747,-48.3,,,-3.5,,0,,,first_pass.rst
