@@ -5,6 +5,7 @@
 #   COMPARE_SPEF    SPEF to read; when empty, estimate from the global route
 #   COMPARE_TO      optional file of endpoint pins, one a line
 #   COMPARE_OUT     report file
+#   COMPARE_FROM    optional clock pin of a launching register, for the whole-path report
 source flow/corners.tcl
 load_corners $::env(COMPARE_DB) {slow}
 set ::clock_tree_built 1
@@ -58,5 +59,15 @@ foreach pin $ends {
 }
 puts $out ""
 close $out
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+# the whole path, clock tree included, into the first endpoint of the list
+set first [lindex $ends 0]
+set object [get_pins -quiet [string map {[ \\[ ] \\]} $first]]
+if {$object eq ""} {
+    set object [get_ports $first]
+}
+set from {}
+if {[info exists ::env(COMPARE_FROM)] && $::env(COMPARE_FROM) ne ""} {
+    set from [list -from [get_pins [string map {[ \\[ ] \\]} $::env(COMPARE_FROM)]]]
+}
+report_checks -path_delay max {*}$from -to $object -format full_clock_expanded -fields {slew cap fanout} \
     -digits 1 >> $::env(COMPARE_OUT)

@@ -327,7 +327,8 @@ hold -3.5 ps at FF (2 endpoints), against +14.8 and +3.1 ps at global route:
 63 ps of setup lost, where ``signoff help closing`` reports gains of 20 to
 45 ps for this kit. ``flow/compare_paths.tcl`` listed the 30 worst endpoints
 on the extracted parasitics and timed the same endpoints on the global-route
-estimate of 5_1_grt_repair.odb. All but two are ``u_hazard_table.waiting[*]``
+estimate of 5_1_grt_repair.odb (``COMPARE_TO``), and printed the whole path
+from one register on both (``COMPARE_FROM``). All but two are ``u_hazard_table.waiting[*]``
 (the others ``u_issue.last_grant[16]`` and ``[17]``). The worst, into
 ``u_hazard_table.waiting[40]``, from ``u_hazard_table.request_address[19]``,
 stage by stage (slow corner, ps):
