@@ -422,7 +422,7 @@ Every check named there after ``gatesim`` failed on one item only, its
 ``pending/*`` row: the rows written before any whole run said "not yet run",
 and the command fails a row under which nothing fails. All their other items
 passed: gate-level simulation, equivalence, RTL and structure, crossings,
-placement, macros, grid, routing, antenna, power, DRC, LVS (metal and vias
+placement, macros, grid, routing, power (antenna had no rules to apply), DRC, LVS (metal and vias
 traced to the cells' pins; the kit has no device deck), corners, parasitics,
 constrained, exceptions. The checks that missed on their own items:
 
@@ -462,3 +462,19 @@ most 130.6 ps with a spread of at most 23.9 ps at SS.
 ``signoff/pending`` was then rewritten to hold only these misses, each with
 its figure, and ``scripts/signoff_all.sh`` ran again on the same build
 (section below). Excerpts of both are in ``runs/excerpts/final_7.txt``.
+
+Second whole sign-off run on the same build (run final_7)
+---------------------------------------------------------
+
+With ``signoff/pending`` holding only the misses above, and
+``[[timing.port]]`` budgets for the scan ports, ``scripts/signoff_all.sh``
+ran again on the final database of run final_7 (10 threads, 21 minutes for
+``signoff run``)::
+
+    SIGNOFF OPEN galena_rmp (not signed off): 24 passed; open: ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The sdc check now passes all 25 items. Antenna is not applicable (the kit
+has no antenna rules). The own checks gave: four-state reset check, scan
+shift, Gray buses and SLVT share pass; the lane table and the clock report
+open, as listed in ``signoff/pending``. No run was made with ``--record``,
+so the record check stays open.

@@ -25,7 +25,9 @@ beside them. The design is **not signed off**. One `make signoff` in a fresh
 clone on an empty build folder has reached GDS, the hand-off views and a
 whole sign-off verdict in both modes (run final_7, `runs/first_pass.rst`),
 with the ECO repair off; each miss it found stands in `signoff/pending` with
-its figure.
+its figure. Run again on that build with the pending list rewritten, the
+verdict is SIGNOFF OPEN: 24 checks pass; ir, slack, clocks, electrical and
+record are open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,7 +35,7 @@ its figure.
 | hold | >= 0 | **-3.5 ps** at FF (2 endpoints); output hold **-8.4 ps** at SS on tx_data0[14] | final_7 (sign-off) |
 | global route overflow | 0 | 0 on every layer | grt_7 |
 | detailed route violations | 0 | 0 after iteration 7 (3 h 8 min on 12 threads) | route_7 |
-| DRC, LVS, antenna, grid, placement, macros, routing | pass | pass (LVS traces metal and vias to the cells' pins; the kit has no device deck) | final_7 (sign-off) |
+| DRC, LVS, grid, placement, macros, routing (antenna: the kit has no rules) | pass | pass (LVS traces metal and vias to the cells' pins; the kit has no device deck) | final_7 (sign-off) |
 | gate-level simulation, equivalence, crossings, structure | pass | pass | final_7 (sign-off) |
 | slew | <= 320 ps data, <= 60 ps clock | **408 ps** on scan-enable pins (333 to 484 pins); clock **161.1 ps** at TT (557 pins) | final_7 (sign-off) |
 | static IR drop, 3 mW per macro | <= 2% per rail | **2.51%** VDD, **2.52%** VSS | final_7 (sign-off) |
@@ -64,8 +66,9 @@ the flow through global placement in CI, with its landing and floorplan
 checks; scan chains that shift in simulation; and the first full pass:
 `make signoff` from an empty build folder to a routed database with no
 detailed-route violations, GDS, hand-off views and a whole sign-off run, in
-which gate-level simulation, equivalence, crossings, DRC, LVS, antenna, grid
-and routing pass.
+which gate-level simulation, equivalence, crossings, DRC, LVS, grid,
+routing, sdc and power pass (antenna is not applicable: the kit has no
+antenna rules).
 
 **RTL freeze** is declared at commit ff1e11c (`runs/rtl_freeze.rst`): from
 there on a change to `rtl/` needs a reason from a report, a review finding or
