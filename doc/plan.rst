@@ -44,7 +44,12 @@ Every cell that is not plain logic sits behind a wrapper:
 ``rmp_sram_1r1w_64x64``, ``rmp_sram_1rw_64x28``, ``rmp_clock_gate`` (ICGx1
 with SE on ``scan_en``), ``rmp_sync``, ``rmp_reset_sync`` and
 ``rmp_clock_forward``. Synthesis should give about 42,500 cells with 9,800
-flip-flops, and hold, scan, clock tree and repair buffers add about 10,000.
+flip-flops, and hold, scan, clock tree and repair buffers add about 10,000,
+so about 52,500 are placed. The planned size of the sign-off limits is the
+synthesized count at the largest HAZARD_ENTRIES (48), which the first synthesis
+measured at 41,781 cells. The size ceiling of 84,000 is twice that, because
+synthesis settings alone move the count by half, and the size check allows 1.5
+times the setting.
 
 Request pipeline
 ----------------
@@ -368,10 +373,13 @@ At 2:1 with the 2.16 um margin, the die height h solves (2h - 4.32)(h - 4.32)
 = 21,313, which gives h = 106.47 um. Rounded to two rows, the die is 212.76 x
 106.38 um and the core 208.44 x 102.06 = 21,273 um², 54.1% on this estimate.
 The first synthesis (41,781 cells at 48 entries, run synth_h48_first of the
-run table) came out smaller than this estimate, and the outline follows the
+run table) came out smaller than this estimate, and the outline followed the
 synthesized area, not the estimate. In run place_4 the cells take 5,767 um² and
 the macros 4,067 um², so the core is 18,269 um² at 53.8% and the die 197.64 x
-98.82 um, exactly 2:1. The centre column comes out at 59.2 um from the measured
+98.82 um, exactly 2:1. That outline was fixed at RTL freeze: the die area
+(19,531 um² at most) and its aspect ratio (1.99 to 2.01) are now sign-off
+goals, and the floorplan sets the die from DIE_WIDTH_UM and DIE_HEIGHT_UM in
+the flow settings, so that a netlist change cannot move it. The centre column comes out at 59.2 um from the measured
 area of the hazard table and issue logic, with channels of 11.2 um. The
 figures below are the plan's estimate, kept to show how the column was sized.
 

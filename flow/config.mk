@@ -15,10 +15,13 @@ MIN_BUF_CELL = BUFx2_ASAP7_75t_L A Y
 # The kit's own list, with the Q flops added because they have no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-# Floorplan
-CORE_UTILIZATION = 0.54
-ASPECT_RATIO = 2
+# Floorplan. The outline is fixed at RTL freeze (doc/plan.rst, Area and
+# outline): 54% utilization at the start gave 197.64 x 98.82 um at 2:1.
+# CORE_UTILIZATION still sizes the centre column of the macro placement.
+DIE_WIDTH_UM = 197.64
+DIE_HEIGHT_UM = 98.82
 CORE_MARGIN_UM = 2.16
+CORE_UTILIZATION = 0.54
 
 # Macros
 CHANNEL_MIN_UM = 10

@@ -1,4 +1,4 @@
-# Die, core, rows and tracks from the synthesized area
+# Die, core, rows and tracks from the fixed outline
 source flow/settings.tcl
 
 read_lef $tech_lef
@@ -24,18 +24,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# Outline: the core holds cells and macros at the start utilization, and the
-# die is an exact ASPECT_RATIO:1 rectangle around it. The height is rounded to
-# two rows (0.54 um), which keeps the width on the site grid as well.
-set utilization $::env(CORE_UTILIZATION)
-set ratio $::env(ASPECT_RATIO)
+# Outline: fixed at RTL freeze, so that a netlist change never moves the die.
+# doc/plan.rst (Area and outline) derives it from 54% utilization of the
+# synthesized cells and macros at 2:1 with the core margin.
+set width $::env(DIE_WIDTH_UM)
+set height $::env(DIE_HEIGHT_UM)
 set margin $::env(CORE_MARGIN_UM)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {2.0 * $margin * ($ratio + 1)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set height [expr {($b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
-set height [expr {round($height / 0.54) * 0.54}]
-set width [expr {$ratio * $height}]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $width $height] \

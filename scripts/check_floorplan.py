@@ -109,9 +109,11 @@ def main():
     check(abs(start["utilization"] - target) <= 0.01,
           f"start utilization {100 * start['utilization']:.1f}% within 1 point of {100 * target:.0f}%")
     width, height = die[2] - die[0], die[3] - die[1]
-    ratio = float(settings["ASPECT_RATIO"])
-    check(abs(width / height - ratio) <= 0.005 * ratio,
-          f"outline {width:.2f} x {height:.2f} um is {ratio:g}:1")
+    fixed = float(settings["DIE_WIDTH_UM"]), float(settings["DIE_HEIGHT_UM"])
+    check(abs(width - fixed[0]) < 0.001 and abs(height - fixed[1]) < 0.001,
+          f"outline {width:.2f} x {height:.2f} um is the fixed {fixed[0]:g} x {fixed[1]:g} um")
+    check(width * height <= 19531 and 1.99 <= width / height <= 2.01,
+          f"outline {width * height:.0f} um2 at {width / height:.3f}:1 (at most 19,531 um2, 1.99 to 2.01)")
 
     # Macros: upright, inside, keep-outs, and a channel in front of each pin edge
     macros = [c for c in components if c["master"] in MACROS]

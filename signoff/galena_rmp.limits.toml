@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 49,000 cells; ceiling at twice that
-cells = 98000
+# planned size about 42,000 synthesized cells at 48 hazard entries (the first
+# synthesis gave 41,781); the setting is a ceiling at twice that, since
+# synthesis settings alone move the count by half
+cells = 84000
 
 [limits]
 ir_drop_pct = 2
@@ -18,11 +20,13 @@ modes = ["func"]
 period_ns = 1.176
 uncertainty_ns = [0.008, 0.035]
 
-# forwarded clocks leave the same core_clk edge as their data, so jitter is common to both
+# forwarded clocks leave the same core_clk edge as their data, so jitter is
+# common to both; hold keeps the 8 ps of every clock
 [[timing.clock]]
 name = "tx_fclk*"
 modes = ["func"]
 period_ns = 1.176
+uncertainty_ns = [0.008, 0.008]
 
 [[timing.clock]]
 name = "rx_clk*"
@@ -99,3 +103,14 @@ max = 600
 figure = "round_trip_margin_cycles"
 value = "bench_round_trip_cycles - 3 * bench_hazard_entries"
 min = -4
+
+# outline at RTL freeze: 54% utilization at start gave 197.64 x 98.82 um
+[[goal]]
+figure = "die_area_um2"
+max = 19531
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
