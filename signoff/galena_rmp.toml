@@ -21,14 +21,6 @@ sdc = ["flow/constraints/galena_rmp_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/galena_rmp_shift.sdc"]
 
-# Clocks. A forwarded clock leaves on the same core_clk edge as its data, so
-# the jitter of core_clk is common to both. What remains is supply noise on
-# their separate buffers, taken as the 8 ps that every clock has for hold.
-[[timing.clock]]
-name = "tx_fclk*"
-modes = ["func"]
-uncertainty_ns = [0.008, 0.008]
-
 # Port budgets in shift. The functional ports keep their functional figures,
 # and the TX lanes, which the PHY does not sample then, count from core_clk.
 [[timing.port]]
@@ -148,3 +140,16 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and the chains are stitched after global placement. In functional use scan_en and scan_mode are 0."
+
+# Hand-off views, committed by make views-commit from the build that was signed off
+[[rebuilt]]
+committed = "views/galena_rmp.lef"
+built = "$flow/handoff/galena_rmp.lef"
+
+[[rebuilt]]
+committed = "views/galena_rmp_slow.lib"
+built = "$flow/handoff/galena_rmp_slow.lib"
+
+[[rebuilt]]
+committed = "views/galena_rmp_fast.lib"
+built = "$flow/handoff/galena_rmp_fast.lib"
