@@ -289,6 +289,8 @@ for {set pass 0} {$pass < $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
 utl::info FLW 62 [format "latest core_clk sink %.1f ps late at SS, %d balance buffers on %d leaves" \
     $latest $added [llength $core_leaves]]
 
+source flow/scan_reorder.tcl
+
 # The forwarded clock's cells are balanced against the TX rows by hand, so
 # repair keeps its hands off them again.
 if {[llength $forward]} {
@@ -324,7 +326,8 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_GUARD_PS) \
+    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -45,11 +45,22 @@ if {$setup_before >= $::env(ECO_SETUP_MARGIN_PS) && $hold_before >= $::env(ECO_H
     && $electrical_before == 0} {
     puts "ECO: nothing to repair"
     save_checkpoint 5_3_eco
+    file copy -force $flow_dir/5_2_route.spef $flow_dir/5_3_eco.spef
     exit
 }
 if {!$::env(ECO_REPAIR)} {
     puts "ECO: repair is off (ECO_REPAIR = 0): the routed database goes on unchanged, with the misses above"
     save_checkpoint 5_3_eco
+    file copy -force $flow_dir/5_2_route.spef $flow_dir/5_3_eco.spef
+    exit
+}
+
+# Threshold swaps only. The kit's three flavours of a cell share footprint,
+# pins and wiring, so these edits need no placement and no routing.
+if {!$::env(ECO_ROUTE)} {
+    source flow/eco_vt.tcl
+    save_checkpoint 5_3_eco
+    file copy -force $flow_dir/5_2_route.spef $flow_dir/5_3_eco.spef
     exit
 }
 

@@ -1,6 +1,6 @@
 # Fill, supply connections and the final database, DEF, netlist and abstract
 source flow/settings.tcl
-read_db $flow_dir/5_3_eco.odb
+read_db $flow_dir/5_4_tx.odb
 
 filler_placement $::env(FILL_CELLS)
 check_placement

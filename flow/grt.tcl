@@ -30,9 +30,10 @@ save_checkpoint 5_1_grt
 estimate_parasitics -global_routing
 stage_report $flow_dir/reports/5_1_grt
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN_PERCENT)
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_GUARD_PS) \
+    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing

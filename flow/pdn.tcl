@@ -30,11 +30,21 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Macro grids: M5 straps across each macro reach its M4 supply rails, and
 # the core grid's M6 straps above
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+define_pdn_grid -name macros -macro -cells fakeregfile_64x64 -voltage_domains CORE \
     -halo [list $halo $halo $halo $halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# The tag RAM is only 6 um high, so one M6 strap of each net crossed it and
+# its drop was twice that of the register files. Its grid has M6 straps of its own.
+define_pdn_grid -name ram -macro -cells fakeram7_64x28 -voltage_domains CORE \
+    -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid ram -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid ram -layers {M4 M5}
+add_pdn_connect -grid ram -layers {M5 M6}
+add_pdn_connect -grid ram -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 

@@ -1,8 +1,11 @@
 # Stages after global placement: scan chains, clock trees, routing, finishing and hand-off views.
 # Included by the top Makefile, whose run macro, stamps and exports it uses.
 
-# Scan chains
-SCAN_SETTINGS = $(DONT_USE_CELLS)
+# Scan chains. The enable's tree is built at stitching with a fanout limit,
+# since one BUFx24 on 95 enables passed repair and routed to 408 ps of slew.
+SCAN_MAX_FANOUT = 32
+SCAN_SKEW_WINDOW_PS = 15
+SCAN_SETTINGS = $(DONT_USE_CELLS) $(SCAN_MAX_FANOUT)
 
 # Clock trees and repair
 MIN_CLOCK_LAYER = M4
@@ -15,21 +18,26 @@ CLOCK_REGISTER_DELAY_CELLS = BUFx12f_ASAP7_75t_SL
 CLOCK_CLUSTER_SIZE = 30
 CLOCK_CLUSTER_DIAMETER_UM = 50
 CLOCK_EARLY_GATE_SINKS = 100
-CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_SL
-CLOCK_BALANCE_WINDOW_PS = 55
+CLOCK_BALANCE_CELL = BUFx12f_ASAP7_75t_SL
+CLOCK_BALANCE_WINDOW_PS = 40
 CLOCK_BALANCE_STEP_PS = 20
 CLOCK_BALANCE_PASSES = 5
-SETUP_MARGIN_PS = 10
+SETUP_MARGIN_PS = 30
 HOLD_MARGIN_PS = 10
+# Hold repair leaves a path alone that would fall below this setup slack
+HOLD_SETUP_GUARD_PS = 50
 HOLD_MAX_BUFFER_PERCENT = 25
 CTS_SETTINGS = $(MIN_CLOCK_LAYER) $(CLOCK_ROOT_CELL) $(CLOCK_TRUNK_CELL) $(CLOCK_TAP_CELL) \
     $(CLOCK_BUFFER_CELLS) $(CLOCK_GATE_TREE_CELL) $(CLOCK_REGISTER_DELAY_CELLS) $(CLOCK_CLUSTER_SIZE) \
     $(CLOCK_CLUSTER_DIAMETER_UM) $(CLOCK_EARLY_GATE_SINKS) $(CLOCK_BALANCE_CELL) $(CLOCK_BALANCE_WINDOW_PS) \
     $(CLOCK_BALANCE_STEP_PS) $(CLOCK_BALANCE_PASSES) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) \
-    $(HOLD_MAX_BUFFER_PERCENT) $(DONT_USE_CELLS) $(NUM_THREADS)
+    $(HOLD_SETUP_GUARD_PS) $(HOLD_MAX_BUFFER_PERCENT) $(SCAN_SKEW_WINDOW_PS) $(DONT_USE_CELLS) $(NUM_THREADS)
 
 # Routing
-ROUTING_LAYER_ADJUSTMENTS = M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.15 M7 0.15
+# Run route_7 left 26,793 violations after the router's first pass, mostly
+# M2 end-of-line and M3 spacing, with M5 to M7 at 30% or less: the lower
+# layers give up more of their tracks.
+ROUTING_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.15 M7 0.15
 # Each threshold flavour has its own implant, so each needs decap and fill of its own
 FLAVOURS = L R SL
 DECAP_CELLS = $(foreach flavour,$(FLAVOURS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(flavour)))
@@ -37,17 +45,23 @@ DECAP_CELLS = $(foreach flavour,$(FLAVOURS),$(foreach size,10 6 4 2 1,DECAPx$(si
 # was still at 21-30 violations after 5.5 hours (iterations 8-38 moved between 21 and 61).
 DETAIL_ROUTE_ITERATIONS = 9
 ROUTE_THREADS = 12
+# Repair at global route aims at the loss to extraction that run final_7
+# measured on its worst path (63 ps), and at 80% of the slew limit.
+GRT_SETUP_MARGIN_PS = 50
+GRT_SLEW_MARGIN_PERCENT = 20
 GRT_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_LAYER_ADJUSTMENTS) \
-    $(DECAP_CELLS) $(FILL_CELLS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_MAX_BUFFER_PERCENT) \
+    $(DECAP_CELLS) $(FILL_CELLS) $(GRT_SETUP_MARGIN_PS) $(GRT_SLEW_MARGIN_PERCENT) $(HOLD_MARGIN_PS) \
+    $(HOLD_SETUP_GUARD_PS) $(HOLD_MAX_BUFFER_PERCENT) \
     $(DONT_USE_CELLS) $(NUM_THREADS)
 ECO_SETUP_MARGIN_PS = 5
-# Off for now. With it on, the clean build's ECO (36 resized cells, 30 hold
-# and 7 slew buffers) reran the router over the whole die: DRT-1231 on two SE
-# pins stopped the first round, and the second was still in iteration 1 after
-# 50 minutes with 3,981 violations left by iteration 0 (runs/first_pass.rst).
-ECO_REPAIR = 0
+# The ECO repairs by threshold swaps alone (ECO_ROUTE = 0), which need no
+# placement or routing. With rerouting, the clean build's ECO (36 resized
+# cells, 30 hold and 7 slew buffers) sent the router over the whole die: its
+# second round was still in iteration 1 after 50 minutes (runs/first_pass.rst).
+ECO_REPAIR = 1
+ECO_ROUTE = 0
 ECO_HOLD_MARGIN_PS = 5
-ECO_SETTINGS = $(ECO_REPAIR) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_LAYER_ADJUSTMENTS) \
+ECO_SETTINGS = $(ECO_REPAIR) $(ECO_ROUTE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_LAYER_ADJUSTMENTS) \
     $(DECAP_CELLS) $(FILL_CELLS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(HOLD_MAX_BUFFER_PERCENT) \
     $(DETAIL_ROUTE_ITERATIONS) $(DONT_USE_CELLS) $(ROUTE_THREADS)
 DROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS)
@@ -68,24 +82,25 @@ CLOCK_SKEW_MAX_PS = 80
 export MIN_CLOCK_LAYER CLOCK_ROOT_CELL CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_BUFFER_CELLS \
     CLOCK_GATE_TREE_CELL CLOCK_REGISTER_DELAY_CELLS CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER_UM \
     CLOCK_EARLY_GATE_SINKS CLOCK_BALANCE_CELL CLOCK_BALANCE_WINDOW_PS CLOCK_BALANCE_STEP_PS \
-    CLOCK_BALANCE_PASSES SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_MAX_BUFFER_PERCENT \
-    ROUTING_LAYER_ADJUSTMENTS ECO_REPAIR ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS DECAP_CELLS DETAIL_ROUTE_ITERATIONS FILL_CELLS PHYSICAL_ONLY_CELLS \
+    CLOCK_BALANCE_PASSES SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_MAX_BUFFER_PERCENT HOLD_SETUP_GUARD_PS \
+    SCAN_MAX_FANOUT SCAN_SKEW_WINDOW_PS GRT_SETUP_MARGIN_PS GRT_SLEW_MARGIN_PERCENT \
+    ROUTING_LAYER_ADJUSTMENTS ECO_REPAIR ECO_ROUTE ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS DECAP_CELLS DETAIL_ROUTE_ITERATIONS FILL_CELLS PHYSICAL_ONLY_CELLS \
     GDS_ALLOW_EMPTY CLOCK_INSERTION_MAX_PS CLOCK_SKEW_MAX_PS
 
 # Each stage's settings enter its stamp as values, so an edit elsewhere in
 # these files reruns nothing.
 POST_TCL := flow/settings.tcl flow/corners.tcl flow/stage_report.tcl
 
-.PHONY: scan-stitch cts grt route eco finish gds views clock-report picture-final
+.PHONY: scan-stitch cts grt route eco tx finish gds views views-commit doc-pins clock-report picture-final
 
 scan-stitch: $(FLOW_DIR)/4_1_scan.odb
 cts: $(FLOW_DIR)/4_2_cts.odb
 grt: $(FLOW_DIR)/5_1_grt_repair.odb
 route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
+tx: $(FLOW_DIR)/5_4_tx.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
-views: $(FLOW_DIR)/$(DESIGN)_slow.lib $(FLOW_DIR)/$(DESIGN)_fast.lib
 
 # Scan chains by location, then legal again
 $(FLOW_DIR)/scan_stitch.stamp: $(FLOW_DIR)/3_place.odb FORCE
@@ -96,7 +111,7 @@ $(FLOW_DIR)/4_1_scan.odb: $(FLOW_DIR)/scan_stitch.stamp
 
 # Clock trees, then setup and hold repair at SS and FF
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/4_1_scan.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/4_1_scan.odb flow/cts.tcl $(SDC_FILES) $(POST_TCL) -- $(CTS_SETTINGS)
+	@$(STAMP) $@ $(FLOW_DIR)/4_1_scan.odb flow/cts.tcl flow/scan_reorder.tcl $(SDC_FILES) $(POST_TCL) -- $(CTS_SETTINGS)
 
 $(FLOW_DIR)/4_2_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call run,4_2_cts,$(OPENROAD) flow/cts.tcl)
@@ -118,16 +133,32 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/droute.stamp
 
 # ECO on the routed database, which repairs only when extracted timing misses
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/5_2_route.odb flow/extract.tcl flow/eco.tcl $(SDC_FILES) $(POST_TCL) -- $(ECO_SETTINGS)
+	@$(STAMP) $@ $(FLOW_DIR)/5_2_route.odb flow/extract.tcl flow/eco.tcl flow/eco_vt.tcl $(SDC_FILES) $(POST_TCL) -- $(ECO_SETTINGS)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.stamp
 	$(call run,5_2_extract,EXTRACT_DB=$(FLOW_DIR)/5_2_route.odb EXTRACT_SPEF=$(FLOW_DIR)/5_2_route.spef \
 	    $(OPENROAD) flow/extract.tcl)
 	$(call run,5_3_eco,openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
 
+# Forwarded clocks centred on their lanes by threshold swaps, from the
+# spreads measured at each corner in a session of its own
+$(FLOW_DIR)/tx.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/5_3_eco.odb flow/tx_centre.tcl $(SDC_FILES) $(POST_TCL) --
+
+$(FLOW_DIR)/5_4_tx.odb: $(FLOW_DIR)/tx.stamp
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@start=$$(date +%s); \
+	TX_STEP=measure TX_CORNER=slow $(OPENROAD) flow/tx_centre.tcl > $(FLOW_DIR)/logs/5_4_tx_slow.log 2>&1 & slow=$$!; \
+	TX_STEP=measure TX_CORNER=fast $(OPENROAD) flow/tx_centre.tcl > $(FLOW_DIR)/logs/5_4_tx_fast.log 2>&1 & fast=$$!; \
+	wait $$slow; slow_status=$$?; wait $$fast; fast_status=$$?; \
+	echo "5_4_tx_measure: $$(( $$(date +%s) - start )) s, exit $$slow_status $$fast_status" | tee -a $(FLOW_DIR)/logs/times.txt; \
+	[ $$slow_status -eq 0 ] && [ $$fast_status -eq 0 ]
+	$(call run,5_4_tx,TX_STEP=apply $(OPENROAD) flow/tx_centre.tcl)
+	@cat $(FLOW_DIR)/reports/5_4_tx.txt
+
 # Fill, final database, DEF, netlist and abstract
-$(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl $(POST_TCL) -- $(FILL_CELLS) $(PHYSICAL_ONLY_CELLS)
+$(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_4_tx.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/5_4_tx.odb flow/finish.tcl $(POST_TCL) -- $(FILL_CELLS) $(PHYSICAL_ONLY_CELLS)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/finish.stamp
 	$(call run,6_finish,$(OPENROAD) flow/finish.tcl)
@@ -148,15 +179,67 @@ picture-final: $(FLOW_DIR)/6_final.png
 $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.gds flow/gds_picture.py
 	$(call run,6_picture,klayout -zz -rd gds_file=$< -rd png_file=$@ -rd width=1600 -rd height=820 -r flow/gds_picture.py)
 
-# Hand-off views, one session a corner. Their SDC is the functional one without
-# driving cells, beside a copy of the crossings that it sources.
-$(FLOW_DIR)/handoff/$(DESIGN)_func.sdc: $(SDC_FILES)
-	@mkdir -p $(dir $@)
-	cp flow/constraints/*.sdc $(dir $@)
-	sed -i '/^set_driving_cell/d' $@
+# Parasitics of the final database. The kit has one set of extraction rules,
+# so both corners get the same RC.
+$(FLOW_DIR)/6_final_%.spef: $(FLOW_DIR)/6_final.odb
+	$(call run,6_extract_$*,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
-$(FLOW_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/handoff/$(DESIGN)_func.sdc flow/views.tcl
-	$(call run,6_views_$*,VIEW_CORNER=$* VIEW_SDC=$(FLOW_DIR)/handoff/$(DESIGN)_func.sdc $(OPENROAD) flow/views.tcl)
+# Hand-off views
+HANDOFF_DIR = $(FLOW_DIR)/handoff
+VIEW_CORNERS = slow fast
+VIEW_MODES = func shift
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v \
+    $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+views: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The finishing stage writes the abstract and the netlist beside its database.
+$(HANDOFF_DIR)/$(DESIGN).lef: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(dir $@)
+	{ echo "# Generated by flow/finish.tcl (write_abstract_lef) and copied by make views"; \
+	    cat $(FLOW_DIR)/$(DESIGN).lef; } > $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(dir $@)
+	cp $(FLOW_DIR)/6_final.v $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FLOW_DIR)/6_final_%.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# One stand-alone SDC a mode, with the sign-off helper's port references resolved
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(addprefix $(FLOW_DIR)/6_final_,$(addsuffix .spef,$(VIEW_CORNERS))) \
+        $(SDC_FILES) flow/handoff_sdc.tcl
+	@mkdir -p $(dir $@)
+	$(call run,6_handoff_$*,HANDOFF_MODE=$* HANDOFF_SDC=$@ $(OPENROAD) flow/handoff_sdc.tcl)
+
+# Liberty, one session a corner, from the functional SDC without driving cells
+$(FLOW_DIR)/$(DESIGN)_views.sdc: $(HANDOFF_DIR)/$(DESIGN)_func.sdc
+	sed '/^set_driving_cell/d' $< > $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/6_final_%.spef $(FLOW_DIR)/$(DESIGN)_views.sdc flow/views.tcl
+	$(call run,6_views_$*,VIEW_CORNER=$* VIEW_SDC=$(FLOW_DIR)/$(DESIGN)_views.sdc VIEW_LIB=$@ \
+	    $(OPENROAD) flow/views.tcl)
+
+# Committed copies of the abstract and the Liberty models, which sign-off
+# compares with the ones just built. It copies what is built and builds nothing.
+COMMITTED_VIEWS = $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib
+
+views-commit:
+	@for view in $(COMMITTED_VIEWS); do \
+	    test -f $(HANDOFF_DIR)/$$view || { echo "views-commit: $(HANDOFF_DIR)/$$view is missing"; exit 1; }; \
+	done
+	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/
+
+# The pin map page in doc/, from the final DEF of the run named by RUN
+doc-pins:
+	@test -n "$(RUN)" || { echo "doc-pins: name the run of runs/runs.csv, as RUN=NAME"; exit 1; }
+	@test -f $(FLOW_DIR)/6_final.def || { echo "doc-pins: $(FLOW_DIR)/6_final.def is missing"; exit 1; }
+	python3 flow/pin_map.py --def $(FLOW_DIR)/6_final.def --run $(RUN) --out doc/pin_map.rst
 
 # Clock insertion and skew at each corner, on the routed database once it exists
 CLOCK_CHECKPOINT ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.odb) $(FLOW_DIR)/4_2_cts.odb)

@@ -427,6 +427,7 @@ utl::info FLW 58 "stitched [llength $report_rows] chains, removed $removed tie c
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
+set_max_fanout $::env(SCAN_MAX_FANOUT) [current_design]
 repair_design
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,114 @@
+# Threshold-swap ECO on the routed database, sourced by eco.tcl with both
+# corners timed on the extracted parasitics
+
+proc flavour_swap {master flavour} {
+    return [regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$flavour"]
+}
+
+# Cells of the worst path to each endpoint under a margin, as
+# {endpoint {cell stage_delay ...}}. The capturing flop is not among them.
+proc failing_paths {delay margin} {
+    set failing {}
+    foreach path [find_timing_paths -path_delay $delay -slack_max [expr {$margin - 0.01}] \
+            -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+        set end [get_full_name [get_property $path endpoint]]
+        set cells [dict create]
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+                set cell [get_full_name [get_cells -of_objects $pin]]
+                dict set cells $cell [expr {$previous eq "" ? 0.0 : $arrival - $previous}]
+            }
+            set previous $arrival
+        }
+        lappend failing [list $end $cells]
+    }
+    return $failing
+}
+
+proc end_pin {name} {
+    return [expr {[string first / $name] > 0 ? [get_pins $name] : [get_ports $name]}]
+}
+
+proc output_slack {cell property} {
+    set slacks [lmap pin [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
+        get_property $pin $property}]
+    return [tcl::mathfunc::min {*}$slacks]
+}
+
+# A swap through replace_cell keeps every net's extracted parasitics, which
+# the resizer's own swaps would replace with estimates. It stands when the
+# endpoint gains and the other check through the cell stays above its floor,
+# or at least no worse.
+proc try_swap {cell to end slack_property other_property other_floor} {
+    set inst [[ord::get_db_block] findInst $cell]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        return 0
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] || ![dict exists $to $flavour]} {
+        return 0
+    }
+    set before [get_property [end_pin $end] $slack_property]
+    set other_before [output_slack $cell $other_property]
+    replace_cell [get_cells $cell] [flavour_swap $master [dict get $to $flavour]]
+    set other [output_slack $cell $other_property]
+    if {[get_property [end_pin $end] $slack_property] > $before && ($other >= $other_floor || $other >= $other_before)} {
+        return 1
+    }
+    replace_cell [get_cells $cell] $master
+    return 0
+}
+
+# Setup: faster flavours on the failing paths, slowest stages first
+set faster {R L L SL}
+set setup_swaps 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set changed 0
+    foreach item [failing_paths max $::env(ECO_SETUP_MARGIN_PS)] {
+        lassign $item end cells
+        foreach {cell delay} [lsort -stride 2 -index 1 -real -decreasing $cells] {
+            if {[get_property [end_pin $end] slack_max] >= $::env(ECO_SETUP_MARGIN_PS)} {
+                break
+            }
+            if {[try_swap $cell $faster $end slack_max slack_min $::env(ECO_HOLD_MARGIN_PS)]} {
+                incr setup_swaps
+                incr changed
+            }
+        }
+    }
+    if {!$changed} {
+        break
+    }
+}
+puts "ECO: setup, $setup_swaps cells to a faster flavour"
+
+# Hold: slower flavours on the failing paths, launching flop first
+set slower {SL L L R}
+set hold_swaps 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set changed 0
+    foreach item [failing_paths min $::env(ECO_HOLD_MARGIN_PS)] {
+        lassign $item end cells
+        foreach cell [dict keys $cells] {
+            if {[get_property [end_pin $end] slack_min] >= $::env(ECO_HOLD_MARGIN_PS)} {
+                break
+            }
+            if {[try_swap $cell $slower $end slack_min slack_max $::env(ECO_SETUP_MARGIN_PS)]} {
+                incr hold_swaps
+                incr changed
+            }
+        }
+    }
+    if {!$changed} {
+        break
+    }
+}
+puts "ECO: hold, $hold_swaps cells to a slower flavour"
+
+stage_report $flow_dir/reports/5_3_eco_after
+puts [format "ECO: after, worst setup %.1f ps, worst hold %.1f ps, %d slew, capacitance or fanout misses" \
+    [worst max] [worst min] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]]

@@ -1,0 +1,133 @@
+# Forwarded clocks centred on their lanes, on the routed database
+#
+# Each lane's forwarded clock runs through an inverter and three buffers.
+# Their threshold flavours share one footprint, so a swap needs no routing.
+# TX_STEP=measure times every flavour choice of one lane's four cells at
+# TX_CORNER (one corner a session, since the generated clocks' latency mixes
+# corners when several are loaded) and writes the lanes' spreads to a table.
+# TX_STEP=apply reads the tables of both corners, takes for each lane the
+# choice whose worst spread at either corner lies furthest inside the window,
+# and saves 5_4_tx.
+source flow/corners.tcl
+
+set flavours {SL L R}
+set cells {u_invert {u_delay[0]} {u_delay[1]} {u_delay[2]}}
+
+proc lane_instance {lane cell} {
+    set block [ord::get_db_block]
+    set name "u_tx_packer.u_forward$lane.$cell"
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
+    }
+    utl::error FLW 80 "no forwarded clock cell $name"
+}
+
+proc flavour_master {master flavour} {
+    return [regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$flavour"]
+}
+
+# Flavour counts matter, not their order: fastest first along the chain
+proc choices {count {first 0}} {
+    if {$count == 0} {
+        return {{}}
+    }
+    set result {}
+    for {set index $first} {$index < [llength $::flavours]} {incr index} {
+        foreach rest [choices [expr {$count - 1}] $index] {
+            lappend result [concat [lindex $::flavours $index] $rest]
+        }
+    }
+    return $result
+}
+
+set table $flow_dir/reports/5_4_tx
+
+if {$::env(TX_STEP) eq "measure"} {
+    set corner $::env(TX_CORNER)
+    load_corners $flow_dir/5_3_eco.odb [list $corner]
+    set ::clock_tree_built 1
+    read_sdc $::env(FUNC_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $flow_dir/5_3_eco.spef
+
+    # Spread as the lane table takes it: the data's arrival at each pin after
+    # the falling edge of the forwarded clock at its pin, without uncertainty.
+    set out [open $table.$corner.tsv w]
+    foreach lane {0 1} {
+        set ports [get_ports tx_data$lane*]
+        set clock [get_clocks tx_fclk$lane]
+        set_clock_uncertainty -setup 0 $clock
+        set_clock_uncertainty -hold 0 $clock
+        set_output_delay -clock $clock -clock_fall -max 0 $ports
+        set_output_delay -clock $clock -clock_fall -min 0 $ports
+        set insts [lmap cell $cells {lane_instance $lane $cell}]
+        set masters [lmap inst $insts {[$inst getMaster] getName}]
+        foreach inst $insts {
+            $inst setDoNotTouch 0
+        }
+        foreach choice [choices [llength $insts]] {
+            foreach inst $insts master $masters flavour $choice {
+                replace_cell [get_cells [$inst getName]] [flavour_master $master $flavour]
+            }
+            # the generated clocks keep their old latency until told
+            sta::update_generated_clks
+            sta::delays_invalid
+            # a search frees the path ends of the one before
+            set late [get_property [lindex [find_timing_paths -to $ports -path_delay max -group_path_count 1] 0] slack]
+            set early [get_property [lindex [find_timing_paths -to $ports -path_delay min -group_path_count 1] 0] slack]
+            puts $out [format "%d\t%s\t%.2f\t%.2f" $lane [join $choice " "] $early [expr {-$late}]]
+        }
+        foreach inst $insts master $masters {
+            replace_cell [get_cells [$inst getName]] $master
+        }
+    }
+    close $out
+    exit
+}
+
+# Apply: for each lane the choice with the most room at the worse corner
+set best [dict create]
+foreach corner {slow fast} {
+    set handle [open $table.$corner.tsv]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        lassign [split $line "\t"] lane choice lowest highest
+        set room [expr {min(60.0 + $lowest, 60.0 - $highest)}]
+        dict set rooms $lane $choice $corner $room
+        dict set spreads $lane $choice $corner [list $lowest $highest]
+    }
+    close $handle
+}
+read_db $flow_dir/5_3_eco.odb
+set report [open $table.txt w]
+puts $report "lane  flavours (inverter, three buffers)  slow spread (ps)   fast spread (ps)  room (ps)"
+foreach lane {0 1} {
+    set chosen ""
+    dict for {choice by_corner} [dict get $rooms $lane] {
+        set room [expr {min([dict get $by_corner slow], [dict get $by_corner fast])}]
+        if {$chosen eq "" || $room > $chosen_room} {
+            set chosen $choice
+            set chosen_room $room
+        }
+    }
+    set insts [lmap cell $cells {lane_instance $lane $cell}]
+    set was [join [lmap inst $insts {regsub {.*_ASAP7_75t_} [[$inst getMaster] getName] ""}] " "]
+    foreach row [list [list "as built" $was] [list chosen $chosen]] {
+        lassign $row label choice
+        lassign [dict get $spreads $lane $choice slow] slow_low slow_high
+        lassign [dict get $spreads $lane $choice fast] fast_low fast_high
+        set room [expr {min([dict get $rooms $lane $choice slow], [dict get $rooms $lane $choice fast])}]
+        puts $report [format "%-4d  %-9s %-24s %6.1f .. %5.1f    %6.1f .. %5.1f  %6.1f" \
+            $lane $label $choice $slow_low $slow_high $fast_low $fast_high $room]
+    }
+    foreach inst $insts flavour $chosen {
+        set master [[ord::get_db] findMaster [flavour_master [[$inst getMaster] getName] $flavour]]
+        $inst setDoNotTouch 0
+        $inst swapMaster $master
+        $inst setDoNotTouch 1
+    }
+}
+close $report
+write_db $flow_dir/5_4_tx.odb
