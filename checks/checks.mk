@@ -8,10 +8,10 @@ CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 CHECK_CORNERS := slow fast
 
-.PHONY: own-checks check-xcheck check-scan check-gray check-vt check-lanes doc-lanes
+.PHONY: own-checks check-xcheck check-scan check-gray check-vt check-lanes check-views doc-lanes
 
 own-checks:
-	@status=0; for target in check-xcheck check-scan check-gray check-vt check-lanes; do \
+	@status=0; for target in check-xcheck check-scan check-gray check-vt check-lanes check-views; do \
 	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; exit $$status
 
@@ -56,6 +56,27 @@ check-vt:
 	        > $(CHECKS_DIR)/write_def.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/write_def.log; exit 1; }; \
 	fi; \
 	python3 checks/vt_util.py --def $$def --floorplan $(FLOW_DIR)/reports/floorplan.json
+
+# Hand-off views: each Liberty model against the block's own timing at the
+# fabric and APB ports (sta on the final netlist and parasitics, one corner a
+# session), and the abstract against the GDS. CHECK_VIEWS_DIR points them at
+# other copies of the views.
+# Seen to fail on a copy of the slow model with the setup of fab_req_valid
+# 5 ps higher, and on a copy of the abstract with apb_paddr[0] moved 1 um.
+CHECK_VIEWS_DIR ?= $(FLOW_DIR)/handoff
+
+check-views:
+	@mkdir -p $(CHECKS_DIR)/views
+	@status=0; for corner in $(CHECK_CORNERS); do \
+	    CHECK_CORNER=$$corner CHECK_LIB=$(CHECK_VIEWS_DIR)/$(DESIGN)_$$corner.lib \
+	    CHECK_VIEWS_SDC=$(FLOW_DIR)/$(DESIGN)_views.sdc CHECK_OUT=$(CHECKS_DIR)/views \
+	    sta -no_init -no_splash -exit checks/liberty_ports.tcl \
+	        > $(CHECKS_DIR)/views/liberty_ports_$$corner.log 2>&1 || status=1; \
+	    grep -v '^DIFFERS\|^MISSING' $(CHECKS_DIR)/views/liberty_ports_$$corner.log | tail -n 12; \
+	    grep -m 20 '^DIFFERS\|^MISSING' $(CHECKS_DIR)/views/liberty_ports_$$corner.log; \
+	done; \
+	python3 checks/lef_gds.py --lef $(CHECK_VIEWS_DIR)/$(DESIGN).lef --gds $(CHECK_VIEWS_DIR)/$(DESIGN).gds || status=1; \
+	exit $$status
 
 # The lane table's page in doc/, from the last check-lanes run
 doc-lanes: check-lanes

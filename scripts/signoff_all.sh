@@ -24,7 +24,7 @@ listed() {
     grep -qE "^$1[[:space:]]" signoff/pending 2>/dev/null
 }
 
-for check in xcheck scan gray vt lanes; do
+for check in xcheck scan gray vt lanes views; do
     if make --no-print-directory "check-$check" > "build/signoff/check_$check.log" 2>&1; then
         echo "own check $check: pass"
     elif listed "$check"; then

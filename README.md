@@ -16,6 +16,8 @@ The specification is in `doc/plan.rst` (units, pipeline, floorplan, clocks and
 the derived sizes and margins) and `doc/interface.rst` (ports, flits,
 registers and resets). `doc/design_review.rst` keeps the review findings with
 the test or run that covers each, and `doc/models.rst` the protocol models.
+`doc/integration.rst` is for the chip team that places the block, with the
+generated pin map in `doc/pin_map.rst`.
 
 ## Targets and results
 
@@ -95,6 +97,9 @@ mutant and coverage figures were repeated in that sign-off run.
 | `scripts/ci_test.sh` | the test command: sign-off of the sources, bench and mutants, the flow through global placement with its landing checks, the early sign-off run on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan flops and global placement, under `build/flow/` |
 | `make gds views` | scan chains, clock trees, repair, global route, detailed route (`ROUTE_THREADS`, 12), extraction and the ECO stage (its repair is off, `ECO_REPAIR = 0`), fill, GDS and the hand-off views |
+| `make views` | the hand-off views under `build/flow/handoff/`: GDS, abstract, netlist, parasitics and Liberty at SS and FF, and a stand-alone SDC for each mode |
+| `make views-commit` | copies the abstract and both Liberty models into `views/`, where sign-off compares them with the ones just built |
+| `make check-views` | each Liberty model against the block's own timing at the fabric and APB ports, and the abstract against the GDS |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/galena_rmp.toml` and the project's own checks |
 | `make model` | the Murphi models and the reference model's self-test (outside CI) |
 
