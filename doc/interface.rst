@@ -512,12 +512,15 @@ phases.
    ALIGN on both lanes has aligned 1 and every entry, slot and count of the
    old link has been cleared, the link is up and TX starts with IDLE. If the two
    lanes' heads stop matching here (one ALIGN word and one not, or unequal
-   sequence numbers), training starts again at the quiet phase.
+   sequence numbers), a new link reset starts at the quiet phase.
 #. Up. Normal traffic.
 
 The search aligns lanes that are up to seven words apart. Each link reset,
 including the one that follows a core reset, adds one to LINK_RESETS, and a
-lane reset held for a long time counts once.
+lane reset held for a long time counts once. A restart of training is a new
+link reset and is counted in the same way, whether it comes from the aligned
+phase because the lanes stopped matching, or from the quiet or search phase,
+for example on a write to CTRL.LINK_RESET.
 
 From the start of the quiet phase until the link is up, no request is sent.
 Every request that holds a hazard entry, sent or not, gets exactly one error

@@ -79,6 +79,6 @@ Figures
      - 18 of 18
 
 The workload figures are unchanged (598.5 and 597.8 cycles per 100 lines, round
-trip 142.6 cycles). The specification does not say whether a restart of
-training from the aligned phase counts in LINK_RESETS, so the new lanes step
-does not check that count.
+trip 142.6 cycles). The specification now counts a restart of training from
+the aligned phase as a new link reset, and the lanes step checks LINK_RESETS
+over each one. The mutant figures above were taken before that check was added.

@@ -782,6 +782,7 @@ module galena_rmp_tb;
   bit tx_reset_marks [$];
   longint tx_edges0 = 0;
   longint tx_edges1 = 0;
+  longint tx_aligned_cycle = -1;
   int far_data_left = 0;
   bit far_check_due = 1'b0;
   int far_write_id = -1;
@@ -818,6 +819,8 @@ module galena_rmp_tb;
   always @(posedge tx_fclk0) begin
     tx_edges0++;
     tx_words0.push_back(tx_data0);
+    if (is_align(tx_data0) && tx_data0[8])
+      tx_aligned_cycle = cycle;
     tx_reset_marks.push_back(core_held() || core_reset_edges > 0 || cycle < core_release_cycle + RESET_ENTRY_EDGES + 2);
     if (core_held() && core_reset_edges > RESET_ENTRY_EDGES + 1 && tx_data0 != align_word(4'd0, 1'b0))
       fail($sformatf("lane 0 sends %016h instead of the ALIGN reset word during core reset", tx_data0));
@@ -2409,6 +2412,8 @@ module galena_rmp_tb;
     int later;
     int id;
     logic [31:0] status;
+    logic [31:0] count_before;
+    longint first;
     longint second;
     cycle_limit = 30000;
     start_up();
@@ -2449,16 +2454,22 @@ module galena_rmp_tb;
     drain("after missing beats");
     close_window(cycle);
 
-    // a second link reset while the first one's flits are still in flight
+    // a second link reset while the first one's flits are still in flight.
+    // It lands before the port has aligned, and LINK_RESETS counts both.
     traffic_on(20, 60);
     reserved_share = 0;
     core_cycles(300);
+    read_register(REG_LINK_RESETS, count_before);
+    first = cycle;
     set_ctrl(32'h3);
     core_cycles(120);
     set_ctrl(32'h3);
     second = cycle;
+    if (tx_aligned_cycle > first)
+      fail("the port sent ALIGN with aligned 1 before the second CTRL.LINK_RESET had been taken");
     wait_link_up("after a link reset during training");
     close_window(second + 40);
+    expect_read(REG_LINK_RESETS, count_before + 2, 32'h0000_FFFF, "LINK_RESETS after a second link reset before the port aligned");
     core_cycles(400);
     set_ctrl(32'h3);
     wait_link_up("after the first of two link resets");
@@ -2477,8 +2488,10 @@ module galena_rmp_tb;
   // A write still owed beats holds the port in the aligned phase, where the
   // far side is already up. It sends one flit whose lanes no longer match: an
   // ALIGN word on one lane, and on the other the same word under another
-  // kind, which is not an ALIGN word. Training must start again.
+  // kind, which is not an ALIGN word. Training must start again, as a new
+  // link reset that LINK_RESETS counts.
   task automatic near_align_while_aligned(input int lane);
+    logic [31:0] count_before;
     longint limit;
     limit = cycle + 2000;
     while (!(link_resets_armed == 0 && far_state == FAR_UP && !far_port_up_seen) && cycle < limit)
@@ -2487,6 +2500,7 @@ module galena_rmp_tb;
       fail("the port never held the link in its aligned phase");
       return;
     end
+    read_register(REG_LINK_RESETS, count_before);
     core_cycles(pick(10, 40));
     arm_link_reset(1'b0);
     far_inject_value = lane;
@@ -2495,6 +2509,7 @@ module galena_rmp_tb;
     limit = cycle + 400;
     while (link_resets_armed > 0 && cycle < limit)
       @(posedge core_clk);
+    expect_read(REG_LINK_RESETS, count_before + 1, 32'h0000_FFFF, $sformatf("LINK_RESETS after a restart from the aligned phase (lane %0d)", lane));
   endtask
 
   // A read whose line the far side cut with ALIGN must be answered with an
