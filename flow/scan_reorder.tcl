@@ -134,10 +134,38 @@ foreach chain $reorder_chains {
     }
     lappend windows $window
 
+    # The chain's head: the net from its scan-in port, through buffers, that
+    # reaches a scan input of the chain. The report's order may be an earlier
+    # reordering, so it does not name the head.
+    set members [dict create]
+    foreach inst $flops {
+        dict set members [$inst getName] 1
+    }
+    set source [[$reorder_block findBTerm [dict get $chain scan_in]] getNet]
+    set head ""
+    for {set depth 0} {$depth < 32 && $head eq ""} {incr depth} {
+        set next ""
+        foreach iterm [$source getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [dict exists $members [$inst getName]]} {
+                set head $inst
+            } elseif {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm Y] getNet]
+            }
+        }
+        if {$head eq ""} {
+            if {$next eq ""} {
+                utl::error FLW 74 "no scan input of its chain behind [dict get $chain scan_in]"
+            }
+            set source $next
+        }
+    }
+    if {$head eq ""} {
+        utl::error FLW 74 "no scan input of its chain behind [dict get $chain scan_in]"
+    }
+
     # Walk: leaves of a window by nearest neighbour, units of a leaf likewise
-    set first_si [[lindex $flops 0] findITerm SI]
-    set source [$first_si getNet]
-    lassign [reorder_location [lindex $flops 0]] x y
+    lassign [reorder_location $head] x y
     set order {}
     foreach window $windows {
         set items {}
