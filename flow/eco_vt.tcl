@@ -65,7 +65,7 @@ proc try_swap {cell to end slack_property other_property other_floor} {
 # Setup: faster flavours on the failing paths, slowest stages first
 set faster {R L L SL}
 set setup_swaps 0
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 8} {incr pass} {
     set changed 0
     foreach item [failing_paths max $::env(ECO_SETUP_MARGIN_PS)] {
         lassign $item end cells

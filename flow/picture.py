@@ -1,4 +1,4 @@
-# Placement picture from a DEF: standard cells, macros and signal pins (klayout -zz -r)
+# Floorplan picture from a DEF: cells, clock cells, macros, top straps and signal pins (klayout -zz -r)
 import re
 
 import pya
@@ -25,13 +25,18 @@ macros = picture.layer(3, 0)
 pins = picture.layer(4, 0)
 canvas.shapes(outline).insert(pya.Box(*die))
 
-for master, x, y, orient in re.findall(r"- \S+ (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", components):
-    if master.startswith("TAPCELL") or master not in sizes:
+clock_cells = picture.layer(5, 0)
+straps = picture.layer(6, 0)
+
+for name, master, x, y, orient in re.findall(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", components):
+    if re.match(r"(TAPCELL|FILLER|DECAP)", master) or master not in sizes:
         continue
     width, height = (round(v * units) for v in sizes[master])
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     layer = macros if master.startswith("fake") else cells
+    if re.match(r"(clock_|clkbuf|clock_balance)", name) or master.startswith("ICG"):
+        layer = clock_cells
     canvas.shapes(layer).insert(pya.Box(int(x), int(y), int(x) + width, int(y) + height))
 
 # Signal pins, drawn larger than life so that they show
@@ -44,13 +49,23 @@ for record in pin_section.split(";"):
         size = units // 4
         canvas.shapes(pins).insert(pya.Box(x - size, y - size, x + size, y + size))
 
+# Top supply straps, from the special nets of a routed DEF
+special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+if special:
+    for width, x0, y0, x1, y1 in re.findall(r"M7 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", special.group(1)):
+        x0, y0, half = int(x0), int(y0), int(width) // 2
+        x1 = x0 if x1 == "*" else int(x1)
+        y1 = y0 if y1 == "*" else int(y1)
+        canvas.shapes(straps).insert(pya.Box(min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
+
 view = pya.LayoutView()
 view.show_layout(picture, False)
 view.max_hier()
 view.clear_layers()
 # the last layer in the list is drawn on top
-for layer, frame, fill in ((outline, 0x000000, 0xffffff), (cells, 0x7d8a9c, 0xb4bfcd),
-                           (macros, 0x1f4e9c, 0x6d93d6), (pins, 0xc81e1e, 0xc81e1e)):
+for layer, frame, fill in ((outline, 0x000000, 0xffffff), (cells, 0xc3cad4, 0xdde2e8),
+                           (straps, 0xe0b050, 0xf0d080), (macros, 0x1f4e9c, 0x6d93d6),
+                           (clock_cells, 0xd06010, 0xf08030), (pins, 0xc81e1e, 0xc81e1e)):
     props = pya.LayerPropertiesNode()
     props.source = f"{picture.get_info(layer).layer}/0"
     props.frame_color = frame

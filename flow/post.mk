@@ -174,10 +174,12 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
 	    -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt \
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
-# Picture of the routed layout from the GDS, with the wiring layers shown
+# Floorplan picture of the final database: cells, clock cells, macros, top
+# straps and pins, legible at the README's size
 picture-final: $(FLOW_DIR)/6_final.png
-$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.gds flow/gds_picture.py
-	$(call run,6_picture,klayout -zz -rd gds_file=$< -rd png_file=$@ -rd width=1600 -rd height=820 -r flow/gds_picture.py)
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/picture.py
+	$(call run,6_picture,klayout -zz -r flow/picture.py -rd def_file=$(FLOW_DIR)/6_final.def \
+	    -rd "lef_files=$(PICTURE_LEFS)" -rd out_file=$@ -rd width_px=800)
 
 # Parasitics of the final database. The kit has one set of extraction rules,
 # so both corners get the same RC.
