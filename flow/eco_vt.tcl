@@ -43,7 +43,7 @@ proc output_slack {cell property} {
 # endpoint gains and the other check through the cell stays above its floor,
 # or at least no worse.
 proc try_swap {cell to end slack_property other_property other_floor} {
-    set inst [[ord::get_db_block] findInst $cell]
+    set inst [sta::sta_to_db_inst [get_cells $cell]]
     if {$inst eq "NULL" || [$inst isDoNotTouch]} {
         return 0
     }

@@ -85,7 +85,7 @@ export MIN_CLOCK_LAYER CLOCK_ROOT_CELL CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_BUF
     CLOCK_BALANCE_PASSES SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_MAX_BUFFER_PERCENT HOLD_SETUP_GUARD_PS \
     SCAN_MAX_FANOUT SCAN_SKEW_WINDOW_PS GRT_SETUP_MARGIN_PS GRT_SLEW_MARGIN_PERCENT \
     ROUTING_LAYER_ADJUSTMENTS ECO_REPAIR ECO_ROUTE ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS DECAP_CELLS DETAIL_ROUTE_ITERATIONS FILL_CELLS PHYSICAL_ONLY_CELLS \
-    GDS_ALLOW_EMPTY CLOCK_INSERTION_MAX_PS CLOCK_SKEW_MAX_PS
+    GDS_ALLOW_EMPTY CLOCK_INSERTION_MAX_PS CLOCK_SKEW_MAX_PS TX_MARGIN_PS
 
 # Each stage's settings enter its stamp as values, so an edit elsewhere in
 # these files reruns nothing.
@@ -141,9 +141,11 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.stamp
 	$(call run,5_3_eco,openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
 
 # Forwarded clocks centred on their lanes by threshold swaps, from the
-# spreads measured at each corner in a session of its own
+# spreads measured at each corner in a session of its own, then the bits of
+# each row evened out at SS to TX_MARGIN_PS against the window
+TX_MARGIN_PS = 2
 $(FLOW_DIR)/tx.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/5_3_eco.odb flow/tx_centre.tcl $(SDC_FILES) $(POST_TCL) --
+	@$(STAMP) $@ $(FLOW_DIR)/5_3_eco.odb flow/tx_centre.tcl $(SDC_FILES) $(POST_TCL) -- $(TX_MARGIN_PS)
 
 $(FLOW_DIR)/5_4_tx.odb: $(FLOW_DIR)/tx.stamp
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
@@ -154,7 +156,8 @@ $(FLOW_DIR)/5_4_tx.odb: $(FLOW_DIR)/tx.stamp
 	echo "5_4_tx_measure: $$(( $$(date +%s) - start )) s, exit $$slow_status $$fast_status" | tee -a $(FLOW_DIR)/logs/times.txt; \
 	[ $$slow_status -eq 0 ] && [ $$fast_status -eq 0 ]
 	$(call run,5_4_tx,TX_STEP=apply $(OPENROAD) flow/tx_centre.tcl)
-	@cat $(FLOW_DIR)/reports/5_4_tx.txt
+	$(call run,5_4_tx_equalize,TX_STEP=equalize $(OPENROAD) flow/tx_centre.tcl)
+	@cat $(FLOW_DIR)/reports/5_4_tx.txt $(FLOW_DIR)/reports/5_4_tx.equalize.txt
 
 # Fill, final database, DEF, netlist and abstract
 $(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_4_tx.odb FORCE
@@ -194,6 +197,9 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v \
     $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
 views: $(HANDOFF_VIEWS)
+
+# The final SPEFs serve the own checks too, so make keeps them.
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/6_final_$(corner).spef)
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(dir $@)

@@ -7,7 +7,7 @@
 # corners when several are loaded) and writes the lanes' spreads to a table.
 # TX_STEP=apply reads the tables of both corners, takes for each lane the
 # choice whose worst spread at either corner lies furthest inside the window,
-# and saves 5_4_tx.
+# and saves 5_4_tx. TX_STEP=equalize then evens out the bits of each row.
 source flow/corners.tcl
 
 set flavours {SL L R}
@@ -85,6 +85,100 @@ if {$::env(TX_STEP) eq "measure"} {
         }
     }
     close $out
+    exit
+}
+
+# Equalize: at SS, where the rows spread most, the bit with the least slack
+# against the SDC's window (uncertainty included) gets a slower flavour on
+# its data path when its hold is short, or a faster one when its setup is,
+# until every bit has TX_MARGIN_PS or no swap helps. FF keeps more room than
+# these few picoseconds, and the lane table checks both corners.
+if {$::env(TX_STEP) eq "equalize"} {
+    load_corners $flow_dir/5_4_tx.odb {slow}
+    set ::clock_tree_built 1
+    read_sdc $::env(FUNC_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $flow_dir/5_3_eco.spef
+    set margin $::env(TX_MARGIN_PS)
+    set block [ord::get_db_block]
+    set steps {slower {SL L L R} faster {R L L SL}}
+
+    proc port_slacks {port} {
+        return [list [get_property $port slack_min] [get_property $port slack_max]]
+    }
+
+    proc path_cells {port delay} {
+        set path [lindex [find_timing_paths -to $port -path_delay $delay -group_path_count 1] 0]
+        set cells {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+                lappend cells [get_full_name [get_cells -of_objects $pin]]
+            }
+        }
+        return $cells
+    }
+
+    set out [open $table.equalize.txt w]
+    foreach lane {0 1} {
+        set ports [get_ports tx_data$lane*]
+        set tried [dict create]
+        for {set step 0} {$step < 200} {incr step} {
+            set worst ""
+            foreach port $ports {
+                lassign [port_slacks $port] hold setup
+                set slack [expr {min($hold, $setup)}]
+                if {$worst eq "" || $slack < $worst_slack} {
+                    set worst $port
+                    set worst_slack $slack
+                    set worst_kind [expr {$hold < $setup ? "hold" : "setup"}]
+                }
+            }
+            if {$worst_slack >= $margin} {
+                break
+            }
+            set direction [expr {$worst_kind eq "hold" ? "slower" : "faster"}]
+            set done 0
+            foreach cell [path_cells $worst [expr {$worst_kind eq "hold" ? "min" : "max"}]] {
+                if {[dict exists $tried $cell,$direction]} {
+                    continue
+                }
+                dict set tried $cell,$direction 1
+                set inst [sta::sta_to_db_inst [get_cells $cell]]
+                if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+                    continue
+                }
+                set master [[$inst getMaster] getName]
+                if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]
+                    || ![dict exists [dict get $steps $direction] $flavour]} {
+                    continue
+                }
+                set lowest_before [tcl::mathfunc::min {*}[lmap port $ports {tcl::mathfunc::min {*}[port_slacks $port]}]]
+                replace_cell [get_cells $cell] [flavour_master $master [dict get $steps $direction $flavour]]
+                set lowest [tcl::mathfunc::min {*}[lmap port $ports {tcl::mathfunc::min {*}[port_slacks $port]}]]
+                lassign [port_slacks $worst] hold setup
+                # the flop's own inputs keep their setup
+                set inputs [lmap pin [get_pins -of_objects [get_cells $cell] -filter "direction == input"] {
+                    get_property $pin slack_max}]
+                set inputs [lsearch -all -inline -not -exact $inputs INF]
+                set internal [expr {[llength $inputs] ? [tcl::mathfunc::min {*}$inputs] : 1e9}]
+                if {min($hold, $setup) > $worst_slack && $lowest >= $lowest_before - 0.01 && $internal >= 0} {
+                    puts $out [format "lane %d  %-10s %5s %6.1f ps  %s -> %s" $lane [get_full_name $worst] $worst_kind \
+                        $worst_slack $master [[$inst getMaster] getName]]
+                    set done 1
+                    break
+                }
+                replace_cell [get_cells $cell] $master
+            }
+            if {!$done} {
+                break
+            }
+        }
+        set lowest [tcl::mathfunc::min {*}[lmap port $ports {tcl::mathfunc::min {*}[port_slacks $port]}]]
+        puts $out [format "lane %d  worst TX slack at SS %.1f ps after %d swaps" $lane $lowest $step]
+    }
+    close $out
+    write_db $flow_dir/5_4_tx.odb
     exit
 }
 
