@@ -80,4 +80,8 @@ check-views:
 
 # The lane table's page in doc/, from the last check-lanes run
 doc-lanes: check-lanes
-	cp $(CHECKS_DIR)/lane_table.rst doc/lane_table.rst
+	@test -n "$(RUN)" || { echo "doc-lanes: name the run of runs/runs.csv, as RUN=NAME"; exit 1; }
+	sed '/^This page is generated/a\
+Its figures are from run $(RUN), with the flow at commit $(shell git rev-parse --short HEAD).\
+No path in it passes through an SRAM macro, so none rests on the typical-only\
+SRAM model.' $(CHECKS_DIR)/lane_table.rst > doc/lane_table.rst
