@@ -17,3 +17,8 @@ grt_7,grt,48,41697,37726,53747,14.8,0.0,,3.1,0,,,,first_pass.rst
 route_7,route,48,41697,37726,53747,-48.3,-1013.9,,-3.5,,0,,,first_pass.rst
 eco_7,eco,48,41697,37726,53747,-48.3,-1013.9,,-3.5,,,,,first_pass.rst
 final_7,signoff,48,41697,37726,53747,-48.3,,,-3.5,,0,,,first_pass.rst
+cts_8,cts,48,41697,37726,49148,30.2,0.0,,4.7,,,,,closure_8.rst
+grt_8,grt,48,41697,37726,50613,12.8,0.0,,5.3,0,,,,closure_8.rst
+route_8,route,48,41697,37726,50613,-32.5,-885.6,,2.6,,0,,,closure_8.rst
+eco_8,eco,48,41697,37726,50613,5.7,0.0,,4.8,,,,,closure_8.rst
+final_8,signoff,48,41697,37726,50613,5.7,0.0,3.0,5.3,,0,,,closure_8.rst

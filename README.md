@@ -10,7 +10,7 @@ credits. An APB slave on the west edge holds the credit limits, enables and
 status. The block is flat in ASAP7 (M1 to M7), with core_clk at 850 MHz, about
 42,000 synthesized cells and 18 SRAM macros.
 
-![Routed layout, run final_7](runs/routed.png)
+![Floorplan of the routed block, run final_8: register files and tag RAM (blue), cells (grey), clock cells (orange), M7 straps and pins](runs/routed.png)
 
 The specification is in `doc/plan.rst` (units, pipeline, floorplan, clocks and
 the derived sizes and margins) and `doc/interface.rst` (ports, flits,
@@ -23,41 +23,43 @@ generated pin map in `doc/pin_map.rst`.
 
 Figures come from the runs in `runs/runs.csv` (records in `runs/*.rst`,
 excerpts in `runs/excerpts/`) and from the testbench and sign-off runs named
-beside them. The design is **not signed off**. One `make signoff` in a fresh
-clone on an empty build folder has reached GDS, the hand-off views and a
-whole sign-off verdict in both modes (run final_7, `runs/first_pass.rst`),
-with the ECO repair off; each miss it found stands in `signoff/pending` with
-its figure. Run again on that build with the pending list rewritten, the
-verdict is SIGNOFF OPEN: 24 checks pass; ir, slack, clocks, electrical and
-record are open.
+beside them. The design is **not signed off**. Run 8 rebuilt every stage
+after synthesis on the fixed outline, routed with no violations, and its
+whole sign-off (run final_8, `runs/closure_8.rst`) gives SIGNOFF OPEN: 28
+checks pass, including slack, electrical and IR drop in both modes; clocks
+(the clock slew at TT) and record are open, and the project's own clock
+report misses its skew and insertion limits. Each miss stands in
+`signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | -7.8 ps placed (ideal clocks), +17.1 ps after the tree, +14.8 ps after global route, **-48.3 ps** on the final database (77 endpoints) | place_5, cts_5, grt_7, final_7 (sign-off) |
-| hold | >= 0 | **-3.5 ps** at FF (2 endpoints); output hold **-8.4 ps** at SS on tx_data0[14] | final_7 (sign-off) |
-| global route overflow | 0 | 0 on every layer | grt_7 |
-| detailed route violations | 0 | 0 after iteration 7 (3 h 8 min on 12 threads) | route_7 |
-| DRC, LVS, grid, placement, macros, routing (antenna: the kit has no rules) | pass | pass (LVS traces metal and vias to the cells' pins; the kit has no device deck) | final_7 (sign-off) |
-| gate-level simulation, equivalence, crossings, structure | pass | pass | final_7 (sign-off) |
-| slew | <= 320 ps data, <= 60 ps clock | **408 ps** on scan-enable pins (333 to 484 pins); clock **161.1 ps** at TT (557 pins) | final_7 (sign-off) |
-| static IR drop, 3 mW per macro | <= 2% per rail | **2.51%** VDD, **2.52%** VSS | final_7 (sign-off) |
-| read return rate | <= 600 cycles per 100 lines | 598.5 | bench `+test=workload +seed=1` |
-| write rate, concurrently | <= 600 cycles per 100 lines | 597.8 | bench `+test=workload +seed=1` |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +30.2 ps after the tree, +12.8 ps after global route, -32.5 ps extracted, **+5.7 ps** after the threshold-swap ECO | cts_8, grt_8, eco_8, final_8 (sign-off) |
+| hold, both modes | >= 0 | +5.3 ps at FF; output hold +3.3 ps and output setup +3.0 ps on the TX lanes at SS | final_8 (sign-off) |
+| global route overflow | 0 | 0 on every layer | grt_8 |
+| detailed route violations | 0 | 0 after iteration 4 (2 h 27 min on 12 threads) | route_8 |
+| DRC, LVS, grid, placement, macros, routing (antenna: the kit has no rules) | pass | pass (LVS traces metal and vias to the cells' pins; the kit has no device deck) | final_8 (sign-off) |
+| gate-level simulation, equivalence, crossings, structure | pass | pass | final_8 (sign-off) |
+| data slew, capacitance, fanout | <= 320 ps | pass at SS, TT and FF | final_8 (sign-off) |
+| clock slew at TT | <= 60 ps | **193.6 ps** (386 of 9,004 clock pins, gated leaves of the hazard entries) | final_8 (sign-off) |
+| static IR drop, 3 mW per macro | <= 2% per rail | 1.46% VDD (10.2 mV at the tag RAM), 1.31% VSS | final_8 (sign-off) |
+| read return rate | <= 600 cycles per 100 lines | 598.5 | bench `+test=workload +seed=1` (final_8) |
+| write rate, concurrently | <= 600 cycles per 100 lines | 597.8 | bench `+test=workload +seed=1` (final_8) |
 | round trip of that run | >= 3 x 48 - 4 = 140 cycles | 142.6 | bench `+test=workload +seed=1` |
 | request to first TX header | <= 7 cycles | 5 (read), 6 (write) | bench, lone requests on all 48 entries |
-| synthesized cells | about 49,000 | 41,697 at HAZARD_ENTRIES = 48, the largest size allowed | final_7 (synthesis) |
-| utilization at start | 54% | 53.8% | place_5 |
-| outline | 2:1 rectangle | 197.64 x 98.82 um | place_5 |
-| core_clk insertion | <= 350 ps | 254.7 to 345.6 ps at SS, 171.3 to 268.6 ps at FF | final_7 (`make clock-report`) |
-| core_clk skew | <= 80 ps | **90.9 ps** at SS, **97.3 ps** at FF (63 and 67 ps after the tree, cts_5) | final_7 (`make clock-report`) |
-| rx_clk skew within a lane | <= 80 ps | 53.2 and 49.4 ps at SS | final_7 (`make clock-report`) |
-| Gray pointer buses | <= 600 ps, spread <= 400 ps | at most 130.6 ps, spread at most 23.9 ps at SS | final_7 (`make check-gray`) |
-| TX data to forwarded clock | within +/-60 ps | lane 0 **-60.4** to +31.4 ps (0.4 ps outside), lane 1 -50.2 to +45.9 ps at SS (`doc/lane_table.rst`) | final_7 (`make check-lanes`) |
-| RX capture margin at the pins | >= 0 | setup 636.7 ps, hold 24.2 ps (lane 1) at SS | final_7 (`make check-lanes`) |
-| SLVT share | <= 32% | 4.2% | grt_7 |
-| layers | M1 to M7 | M1 to M7 (floorplan check) | place_5 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (survivors answered in `runs/bench_mutants.rst`) | sign-off, final_7 |
-| coverage | 90% of lines and branches | 99.87% and 99.41% | sign-off, final_7 |
+| synthesized cells | about 42,000 planned, at most 84,000 | 41,697 at HAZARD_ENTRIES = 48 (37,708 without buffers and ties) | final_8 (size) |
+| die area and aspect ratio | <= 19,531 um2, 1.99 to 2.01 | 197.64 x 98.82 um = 19,531 um2, 2.00 | final_8 (goals) |
+| utilization at start | 54% | 53.8% | run 8 (floorplan) |
+| core_clk insertion | <= 350 ps | 277.6 to **389.5 ps** at SS, 198.3 to 309.6 ps at FF | final_8 (`make clock-report`) |
+| core_clk skew | <= 80 ps | **111.8 ps** at SS, **111.3 ps** at FF (68.5 and 69.1 ps after the tree) | final_8 (`make clock-report`) |
+| rx_clk skew within a lane | <= 80 ps | 56.3 and 63.2 ps at SS | final_8 (`make clock-report`) |
+| Gray pointer buses | <= 600 ps, spread <= 400 ps | at most 132.5 ps, spread at most 35.7 ps at SS | final_8 (`make check-gray`) |
+| TX data to forwarded clock | within +/-60 ps | lane 0 -48.7 to +44.5 ps, lane 1 -48.6 to +49.0 ps at SS (`doc/lane_table.rst`) | final_8 (`make check-lanes`) |
+| RX capture margin at the pins | >= 0 | setup 624.8 ps, hold 31.0 ps (lane 1) at SS | final_8 (`make check-lanes`) |
+| Liberty models against the block's timing | within 1 ps or 1% | 2,224 arcs a corner, largest difference 0.001 ps | final_8 (`make check-views`) |
+| SLVT share | <= 32% | 5.3% of standard cells | final_8 (`make check-vt`) |
+| layers | M1 to M7 | M1 to M7 (floorplan check) | CI |
+| mutants | 85% of all, 70% in control | 27 of 30, 18 of 20 (survivors answered in `runs/bench_mutants.rst`) | final_8 (sign-off) |
+| coverage | 90% of lines and branches | 99.87% and 99.41% | final_8 (sign-off) |
 
 ## What is closed and what is open
 
@@ -65,30 +67,28 @@ Closed: the specification, the review tables and the protocol models; the
 RTL at full size (HAZARD_ENTRIES = 48) and its testbench, whose twelve runs
 pass with the mutant and coverage bars met; the constraints for both modes;
 the flow through global placement in CI, with its landing and floorplan
-checks; scan chains that shift in simulation; and the first full pass:
-`make signoff` from an empty build folder to a routed database with no
-detailed-route violations, GDS, hand-off views and a whole sign-off run, in
-which gate-level simulation, equivalence, crossings, DRC, LVS, grid,
-routing, sdc and power pass (antenna is not applicable: the kit has no
-antenna rules).
+checks; scan chains that shift in simulation; setup and hold in both modes at
+every corner on the extracted database, slew and capacitance, IR drop and the
+lane table; and the hand-off views (`make views`), whose committed abstract
+and Liberty models pass sign-off's rebuilt check and the project's own view
+checks. The integration notes are in `doc/integration.rst`.
 
 **RTL freeze** is declared at commit ff1e11c (`runs/rtl_freeze.rst`): from
 there on a change to `rtl/` needs a reason from a report, a review finding or
-a failing test.
+a failing test. No RTL changed after it.
 
-Open, each a row of `signoff/pending`: setup (-48.3 ps) and hold (-3.5 ps,
-and -8.4 ps of output hold on TX lane 0) on the final database, since the ECO
-repair is off (`ECO_REPAIR = 0`: with it on, the router went over the whole
-die again and did not finish in time, `runs/first_pass.rst`); slew on the
-scan-enable leaf nets and on clock pins at TT; core_clk skew of 91 to 97 ps;
-static IR drop of 2.5%; TX lane 0 0.4 ps outside its window; and the run
-record (`runs/signoff.csv`), since no run was made with `--record`. The
-setup lost between global route and extraction (63 ps) is diagnosed in
-`runs/first_pass.rst`; the fixes named there have not been run.
+Open, each a row of `signoff/pending`: the clock slew at TT (193.6 ps against
+60), and the core_clk skew (111.8 ps against 80) and insertion (389.5 ps
+against 350) of the own clock report. All three come from the gated clock
+branches of the hazard entries, whose flops lie scattered over up to 112 um;
+two tree settings were tried in run 8 and one more on its stitched database
+(`runs/closure_8.rst`), and the next attempt keeps each entry's flops
+together. The run record (`runs/signoff.csv`) waits for a passing run. Release
+1.0 has not been made: no release run from a clean checkout has been recorded.
 
-The figures of run final_7 come from the flow of commit e27ec16 (stages
-before the ECO unchanged since 9137f31), with the RTL of ff1e11c; the bench,
-mutant and coverage figures were repeated in that sign-off run.
+The figures of run 8 come from the flow of commit 1c80015 (stages up to
+detailed routing unchanged since 4601a20, with the RTL of ff1e11c); final_8
+is `scripts/signoff_all.sh` on that build at commit 5cefa59.
 
 ## Building
 
@@ -96,7 +96,7 @@ mutant and coverage figures were repeated in that sign-off run.
 |---|---|
 | `scripts/ci_test.sh` | the test command: sign-off of the sources, bench and mutants, the flow through global placement with its landing checks, the early sign-off run on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan flops and global placement, under `build/flow/` |
-| `make gds views` | scan chains, clock trees, repair, global route, detailed route (`ROUTE_THREADS`, 12), extraction and the ECO stage (its repair is off, `ECO_REPAIR = 0`), fill, GDS and the hand-off views |
+| `make gds views` | scan chains, clock trees (chains then re-stitched in clock order), repair, global route, detailed route (`ROUTE_THREADS`, 12), extraction, the threshold-swap ECO, the forwarded-clock and TX-row step, fill, GDS and the hand-off views |
 | `make views` | the hand-off views under `build/flow/handoff/`: GDS, abstract, netlist, parasitics and Liberty at SS and FF, and a stand-alone SDC for each mode |
 | `make views-commit` | copies the abstract and both Liberty models into `views/`, where sign-off compares them with the ones just built |
 | `make check-views` | each Liberty model against the block's own timing at the fabric and APB ports, and the abstract against the GDS |
