@@ -398,8 +398,8 @@ Whole sign-off on run 8 (run final_8)
 
 ``scripts/signoff_all.sh`` with ``NUM_CORES=12`` on run 8's build, at commit
 5cefa59 (its pending rows as committed there). It ran once before, with the
-same result, on the same build with the pending rows' texts still without
-their figures::
+same verdict, on the same build with the pending rows' texts still without
+their figures. Excerpts are in ``runs/excerpts/final_8.txt``::
 
     SIGNOFF OPEN galena_rmp (not signed off): 28 passed; open: clocks, record; not applicable: frozen, antenna, levels, faults
     own check xcheck: pass
@@ -451,3 +451,6 @@ are unchanged), and no run with ``--record``, since the clocks check is open.
 The stages after detailed routing ran twice on run 8's routed database: first
 with the ECO's cell lookup that skipped bracketed names and without the TX
 equalizing step, then at 1c80015. The figures above are from the second.
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed at a84deb8 in
+1,068 s.
