@@ -25,6 +25,10 @@ foreach iterm [macro_clock_pins] {
     $iterm disconnect
 }
 
+# Clock gates whose registers lie scattered get a copy for each group
+source flow/clock_gates.tcl
+clone_clock_gates $::env(CLOCK_GATE_GROUP_SINKS) $::env(CLOCK_GATE_GROUP_SPAN_UM)
+
 # Trunk and H-tree
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
@@ -98,8 +102,16 @@ proc pin_centre {port} {
 # core_clk: root at the west pin, trunk to the centre, H-tree to the quadrants
 set core_port [[$block findBTerm core_clk] getNet]
 lassign [pin_centre core_clk] pin_x pin_y
-set trunk [clock_buffer clock_root_core_clk $::env(CLOCK_ROOT_CELL) [expr {$core_x0 + 1.0}] $pin_y $core_port]
+set trunk [clock_buffer clock_root_core_clk $::env(CLOCK_CORE_ROOT_CELL) [expr {$core_x0 + 1.0}] $pin_y $core_port]
+# One centre buffer for each quadrant, side by side, so that each drives the
+# wire to its own quadrant only (a single BUFx24 on all eleven loads gave
+# 110 to 130 ps of slew at the taps at SS in run 8)
 set htree [clock_buffer clock_centre $::env(CLOCK_TRUNK_CELL) $centre_x $centre_y $trunk]
+set centre_nets {}
+foreach quadrant {sw nw se ne} {
+    dict set centre_nets $quadrant [expr {$::env(CLOCK_CENTRE_SPLIT) ?
+        [clock_buffer clock_centre_$quadrant $::env(CLOCK_TRUNK_CELL) $centre_x $centre_y $trunk] : $htree}]
+}
 # Each quadrant has a register tap, behind a few delay buffers, and a gate
 # tap for the clock gates' inputs. A gated flop sees the gate and its subtree
 # on top of the tap, and the delay buffers even that out.
@@ -118,11 +130,21 @@ set gate_taps {}
 foreach {quadrant dx dy} {sw -1 -1 nw -1 1 se 1 -1 ne 1 1} {
     set x [expr {$centre_x + $dx * $quarter_x}]
     set y [expr {$centre_y + $dy * $quarter_y}]
-    lappend register_taps [delayed_tap clock_$quadrant $x $y $htree] $x $y
-    lappend gate_taps [clock_buffer clock_${quadrant}_gates $::env(CLOCK_TAP_CELL) $x $y $htree] $x $y
+    set source [dict get $centre_nets $quadrant]
+    lappend register_taps [delayed_tap clock_$quadrant $x $y $source] $x $y
+    lappend gate_taps [clock_buffer clock_${quadrant}_gates $::env(CLOCK_TAP_CELL) $x $y $source] $x $y
 }
 move_sinks core_clk $register_taps $gate_taps $htree
-set trunk_nets [list $trunk $htree]
+if {$::env(CLOCK_CENTRE_SPLIT) && [llength [$htree getITerms]] <= 1} {
+    set centre_inst [$block findInst clock_centre]
+    [$centre_inst findITerm A] disconnect
+    odb::dbInst_destroy $centre_inst
+    odb::dbNet_destroy $htree
+    set trunk_nets [concat [list $trunk] [lsort -unique [dict values $centre_nets]]]
+} else {
+    set trunk_nets [concat [list $trunk $htree] [lsort -unique [dict values $centre_nets]]]
+}
+set trunk_nets [lsort -unique $trunk_nets]
 set leaf_nets [concat [lmap {net x y} $register_taps {set net}] [lmap {net x y} $gate_taps {set net}]]
 
 # The other clocks get their root at the pin, so that the port's weak
@@ -146,7 +168,7 @@ foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         $inst swapMaster $gate_master
         set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
+        if {$gated ne "NULL" && $::env(CLOCK_GATE_GROUP_TREE)} {
             lappend leaf_nets $gated
         }
     }
@@ -169,6 +191,9 @@ clock_tree_synthesis -clk_nets $leaf_names -buf_list $::env(CLOCK_BUFFER_CELLS) 
     -root_buf $::env(CLOCK_TAP_CELL) -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER_UM) -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
+if {[split_clock_leaves $::env(CLOCK_CLUSTER_SIZE) $::env(CLOCK_LEAF_SPAN_UM)]} {
+    detailed_placement
+}
 
 # Macro clock pins go on the nearest leaf of a register tap, so that they are
 # clocked with the flops around them. A leaf is a buffer that drives flops
@@ -211,6 +236,11 @@ foreach inst [$block getInsts] {
         lappend leaves [list [[$inst findITerm Y] getNet] [um $x] [um $y]]
     }
 }
+# With CLOCK_MACRO_DRIVERS, each macro gets a leaf buffer of its own beside
+# its clock pins, fed from the same net as the nearest leaf and so at the
+# same depth: on a shared leaf, run 8's macro pins stood at the far end of
+# the leaf's wire (108 to 115 ps of slew at TT against 60).
+set macro_drivers 0
 foreach pin $macro_pins {
     lassign $pin iterm old_net
     lassign [$iterm getAvgXY] found x y
@@ -229,9 +259,35 @@ foreach pin $macro_pins {
     if {$best eq ""} {
         utl::error FLW 60 "no register leaf for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
+    if {$::env(CLOCK_MACRO_DRIVERS)} {
+        set macro [$iterm getInst]
+        set name clkbuf_macro_[string map {. _ \\ {} [ _ ] _} [$macro getName]]
+        set driver [$block findInst $name]
+        if {$driver eq "NULL"} {
+            set leaf_driver ""
+            foreach other [$best getITerms] {
+                if {[$other isOutputSignal]} {
+                    set leaf_driver [$other getInst]
+                }
+            }
+            set driver [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+            [$driver findITerm A] connect [[$leaf_driver findITerm A] getNet]
+            set output [odb::dbNet_create $block ${name}_net]
+            $output setSigType CLOCK
+            [$driver findITerm Y] connect $output
+            $driver setLocation $x $y
+            $driver setPlacementStatus PLACED
+            incr macro_drivers
+        }
+        $iterm connect [[$driver findITerm Y] getNet]
+    } else {
+        $iterm connect $best
+    }
 }
-utl::info FLW 61 "[llength $macro_pins] macro clock pins on [llength $leaves] register leaves"
+if {$macro_drivers} {
+    detailed_placement
+}
+utl::info FLW 61 "[llength $macro_pins] macro clock pins on [llength $leaves] register leaves, $macro_drivers macro leaf buffers"
 
 # Leaf balancing at SS. Every core_clk leaf whose earliest sink is more than
 # the window ahead of the latest sink anywhere gets delay buffers at its
@@ -248,13 +304,21 @@ proc leaf_sinks {net} {
     return $pins
 }
 
+# Leaf drivers are the builder's buffers and, where their outputs got no
+# tree, the clock gates
 set core_leaves {}
 set latest 0.0
 foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
+    if {[string match clkbuf* [$inst getName]]} {
+        set net [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm GCLK] getNet]
+    } else {
         continue
     }
-    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
     set pins [leaf_sinks $net]
     if {![llength $pins] || [get_name [get_property [lindex $pins 0] clocks]] ne "core_clk"} {
         continue

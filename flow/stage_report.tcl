@@ -17,6 +17,8 @@ proc slack_summary {scene delay {to ""}} {
 }
 
 proc stage_report {prefix} {
+    # the path reports below are appended scene by scene, so a rerun starts them afresh
+    file delete -force $prefix.ends.txt $prefix.paths.txt
     set report [open $prefix.txt w]
     set json_items {}
     puts $report [format "%-6s %-6s %10s %12s %8s" corner check "WNS (ps)" "TNS (ps)" failing]

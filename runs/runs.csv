@@ -22,3 +22,5 @@ grt_8,grt,48,41697,37726,50613,12.8,0.0,,5.3,0,,,,closure_8.rst
 route_8,route,48,41697,37726,50613,-32.5,-885.6,,2.6,,0,,,closure_8.rst
 eco_8,eco,48,41697,37726,50613,5.7,0.0,,4.8,,,,,closure_8.rst
 final_8,signoff,48,41697,37726,50613,5.7,0.0,3.0,5.3,,0,,,closure_8.rst
+cts_9,cts,48,41697,37726,48204,28.3,0.0,,5.8,,,,,closure_9.rst
+grt_9,grt,48,41697,37726,48926,-2.2,-2.2,,8.2,0,,,,closure_9.rst

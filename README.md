@@ -80,15 +80,24 @@ a failing test. No RTL changed after it.
 Open, each a row of `signoff/pending`: the clock slew at TT (193.6 ps against
 60), and the core_clk skew (111.8 ps against 80) and insertion (389.5 ps
 against 350) of the own clock report. All three come from the gated clock
-branches of the hazard entries, whose flops lie scattered over up to 112 um;
+branches of the hazard entries, whose flops lie scattered over up to 122 um;
 two tree settings were tried in run 8 and one more on its stitched database
-(`runs/closure_8.rst`), and the next attempt keeps each entry's flops
-together. The run record (`runs/signoff.csv`) waits for a passing run. Release
+(`runs/closure_8.rst`). The third attempt (run 9, `runs/closure_9.rst`)
+copies each scattered clock gate once for each group of nearby registers,
+splits the centre buffer by quadrant, gives each macro its own leaf buffer
+and builds leaves of ten within 20 um. At global route it gives core_clk
+214.5 to 276.3 ps at SS (skew 61.9 ps, 51.2 ps at FF) and no clock pin over
+60 ps at TT (worst 50.9 ps), against 266.6 to 460.1 ps, 193.5 ps and 316
+pins for run 8 on the same estimate; run 9 has not been routed yet, so the
+misses stay listed with final_8's figures. The run record (`runs/signoff.csv`) waits for a passing run. Release
 1.0 has not been made: no release run from a clean checkout has been recorded.
 
 The figures of run 8 come from the flow of commit 1c80015 (stages up to
 detailed routing unchanged since 4601a20, with the RTL of ff1e11c); final_8
-is `scripts/signoff_all.sh` on that build at commit 5cefa59.
+is `scripts/signoff_all.sh` on that build at commit 5cefa59. The clock-tree
+stage of the current flow is run 9's, newer than those figures: a build of
+this commit gives run 9's tree and global route (cts_9, grt_9), and its
+routed and signed-off figures are not yet measured.
 
 ## Building
 
@@ -96,7 +105,7 @@ is `scripts/signoff_all.sh` on that build at commit 5cefa59.
 |---|---|
 | `scripts/ci_test.sh` | the test command: sign-off of the sources, bench and mutants, the flow through global placement with its landing checks, the early sign-off run on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan flops and global placement, under `build/flow/` |
-| `make gds views` | scan chains, clock trees (chains then re-stitched in clock order), repair, global route, detailed route (`ROUTE_THREADS`, 12), extraction, the threshold-swap ECO, the forwarded-clock and TX-row step, fill, GDS and the hand-off views |
+| `make gds views` | scan chains, clock trees (clock gates copied by location, `flow/clock_gates.tcl`; chains then re-stitched in clock order), repair, global route, detailed route (`ROUTE_THREADS`, 12), extraction, the threshold-swap ECO, the forwarded-clock and TX-row step, fill, GDS and the hand-off views |
 | `make views` | the hand-off views under `build/flow/handoff/`: GDS, abstract, netlist, parasitics and Liberty at SS and FF, and a stand-alone SDC for each mode |
 | `make views-commit` | copies the abstract and both Liberty models into `views/`, where sign-off compares them with the ones just built |
 | `make check-views` | each Liberty model against the block's own timing at the fabric and APB ports, and the abstract against the GDS |
