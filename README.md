@@ -110,6 +110,7 @@ routed and signed-off figures are not yet measured.
 | `make views-commit` | copies the abstract and both Liberty models into `views/`, where sign-off compares them with the ones just built |
 | `make check-views` | each Liberty model against the block's own timing at the fabric and APB ports, and the abstract against the GDS |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/galena_rmp.toml` and the project's own checks |
+| `scripts/release_run.sh [COMMIT]` | the release run: a clean clone of the commit beside this working copy, with an empty build folder, then `make signoff NUM_CORES=8`; writes the verdict, the own checks and the stage times to `build/release/summary.txt` in the clone |
 | `make model` | the Murphi models and the reference model's self-test (outside CI) |
 
 Each stage reruns only when the content of its inputs changes. Thread counts
