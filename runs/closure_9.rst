@@ -8,10 +8,8 @@ against 350). This record is the third attempt at that class. It changes
 only the clock-tree stage (``flow/cts.tcl``, ``flow/clock_gates.tcl`` and the
 clock settings in ``flow/post.mk``); every stage before it is run 8's. Run 9
 was built with ``make grt NUM_CORES=8`` on run 8's stitched database and
-judged at the tree and at global route. It has not been routed: detailed
-routing takes about 2.5 hours and the post-route stages and the whole
-sign-off another hour, which did not fit in the time left, so the routed
-figures of the README stay those of final_8.
+judged at the tree and at global route, then routed and signed off (run
+final_9, below).
 
 Where the clock went in final_8
 -------------------------------
@@ -204,11 +202,47 @@ was 25% above its tree estimate.
 Stage times on 8 threads: tree and repair 777 s (run 8: 552 s, the 1,028
 copies and smaller leaves), global route and repair 795 s (run 8: 1,265 s).
 
+The scan chains of run 9's global-route database shift in simulation
+(``make check-scan`` with ``CHECK_SCAN_DB`` on ``5_1_grt_repair.odb``: 13
+chains, 1,862 cycles, no miss), so the copies' test enables, taken from
+their groups' registers, hold in shift.
+
+Run 9 routed and signed off (run final_9)
+-----------------------------------------
+
+The stages after global route ran on run 9's database (``make -o
+build/flow/5_1_grt_repair.odb build/flow/5_2_route.odb``, then ``make -o
+build/flow/5_2_route.odb eco tx finish gds views picture-final NUM_CORES=8``)
+at commit dcffe48's flow, and the whole sign-off (``signoff run`` with 10
+threads beside the own checks, the pieces of ``scripts/signoff_all.sh`` run
+side by side) on that build.
+
+- Detailed routing: 4,282 s on 12 threads (run 8: 8,840 s), 20,031
+  violations after the first pass (17.9 min; M2 end-of-line keep-outs 6,105),
+  0 after iteration 6.
+- Setup at SS after extraction +1.7 ps (run 8: -32.5 ps), +6.8 ps after the
+  ECO (one threshold swap each way); sign-off +8.3 ps.
+- TX rows at SS: worst slack 15.9 ps (lane 0) and 7.0 ps (lane 1); the lane
+  table passes at SS and FF (``doc/lane_table.rst``, run final_9).
+- Own clock report on ``6_final.odb`` with its SPEFs: core_clk 221.4 to
+  285.2 ps at SS (skew 63.8 ps), 164.1 to 221.3 ps at FF (skew 57.2 ps):
+  **both limits met** (final_8: 111.8 ps, 389.5 ps). rx_clk skew 30.4 and
+  28.8 ps.
+- Sign-off: ``SIGNOFF FAIL galena_rmp (not signed off): 27 passed; failed:
+  slack; open: clocks, record``. Clocks: ``slew/func/TT: 78.247 ps (at most
+  60), u_hazard_table.done_entry[4]_reg/CLK; 10 of 9004 pins over`` (final_8:
+  386 pins). Slack: ``hold/func/FF: -0.01369 ns (at least 0),
+  fab_wdata_strb[24] to u_write_buffer.beat_strobes[24]_reg/D; 9 of 20515
+  endpoints miss`` (the same in shift). The flow's ECO, with both corners
+  loaded, read +3.4 ps of hold at FF, so the input ports' hold at FF is read
+  differently there; the miss is new in this run and is listed in
+  ``signoff/pending``.
+- Own checks: xcheck, scan, gray, vt, lanes, views and clocks pass.
+
 What is left
 ------------
 
-Detailed routing of run 9, the ECO (setup at global route is -2.2 ps, and
-run 8 lost 45 ps from global route to extraction, which its threshold-swap
-ECO won back), the TX stage and the whole sign-off. Until then
-``signoff/pending`` keeps final_8's figures for the clock class, with this
-attempt named.
+The hold miss at the input ports at FF (an ECO timed one corner at a time,
+as sign-off does), the last 10 clock pins over 60 ps at TT (their leaves),
+the run with ``--record`` once a whole run passes, and the release run from
+a clean checkout (``scripts/release_run.sh``).

@@ -24,3 +24,6 @@ eco_8,eco,48,41697,37726,50613,5.7,0.0,,4.8,,,,,closure_8.rst
 final_8,signoff,48,41697,37726,50613,5.7,0.0,3.0,5.3,,0,,,closure_8.rst
 cts_9,cts,48,41697,37726,48204,28.3,0.0,,5.8,,,,,closure_9.rst
 grt_9,grt,48,41697,37726,48926,-2.2,-2.2,,8.2,0,,,,closure_9.rst
+route_9,route,48,41679,,48926,1.7,0.0,,0.4,,0,,,closure_9.rst
+eco_9,eco,48,41679,,48926,6.8,0.0,,3.4,,,,,closure_9.rst
+final_9,signoff,48,41679,,48926,8.3,0.0,7.0,-13.7,,0,,,closure_9.rst

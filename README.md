@@ -10,7 +10,7 @@ credits. An APB slave on the west edge holds the credit limits, enables and
 status. The block is flat in ASAP7 (M1 to M7), with core_clk at 850 MHz, about
 42,000 synthesized cells and 18 SRAM macros.
 
-![Floorplan of the routed block, run final_8: register files and tag RAM (blue), cells (grey), clock cells (orange), M7 straps and pins](runs/routed.png)
+![Floorplan of the routed block, run final_9: register files and tag RAM (blue), cells (grey), clock cells (orange), M7 straps and pins](runs/routed.png)
 
 The specification is in `doc/plan.rst` (units, pipeline, floorplan, clocks and
 the derived sizes and margins) and `doc/interface.rst` (ports, flits,
@@ -23,24 +23,25 @@ generated pin map in `doc/pin_map.rst`.
 
 Figures come from the runs in `runs/runs.csv` (records in `runs/*.rst`,
 excerpts in `runs/excerpts/`) and from the testbench and sign-off runs named
-beside them. The design is **not signed off**. Run 8 rebuilt every stage
-after synthesis on the fixed outline, routed with no violations, and its
-whole sign-off (run final_8, `runs/closure_8.rst`) gives SIGNOFF OPEN: 28
-checks pass, including slack, electrical and IR drop in both modes; clocks
-(the clock slew at TT) and record are open, and the project's own clock
-report misses its skew and insertion limits. Each miss stands in
-`signoff/pending` with its figure.
+beside them. The design is **not signed off**. The latest whole sign-off,
+run final_9 (`runs/closure_9.rst`, flow of commit dcffe48 with the clock
+gates copied by location), gives SIGNOFF FAIL: 27 checks pass; slack fails on
+hold at FF at 9 input-port endpoints (-13.7 ps, listed in `signoff/pending`);
+clocks (10 of 9,004 pins over 60 ps at TT, worst 78.2 ps) and record are
+open. Every own check passes on final_9, the clock report included. Rows
+below that name final_8 (`runs/closure_8.rst`, SIGNOFF OPEN) were not
+re-read from final_9.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +30.2 ps after the tree, +12.8 ps after global route, -32.5 ps extracted, **+5.7 ps** after the threshold-swap ECO | cts_8, grt_8, eco_8, final_8 (sign-off) |
-| hold, both modes | >= 0 | +5.3 ps at FF; output hold +3.3 ps and output setup +3.0 ps on the TX lanes at SS | final_8 (sign-off) |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +28.3 ps after the tree, -2.2 ps at global route, +1.7 ps extracted, **+8.3 ps** at sign-off after the ECO | cts_9, grt_9, route_9, final_9 |
+| hold, both modes | >= 0 | **-13.7 ps** at FF (fab_wdata_strb[24], 9 input-port endpoints); TX rows at SS: worst slack 15.9 ps (lane 0), 7.0 ps (lane 1) | final_9 (sign-off) |
 | global route overflow | 0 | 0 on every layer | grt_8 |
-| detailed route violations | 0 | 0 after iteration 4 (2 h 27 min on 12 threads) | route_8 |
+| detailed route violations | 0 | 0 after iteration 6 (71 min on 12 threads) | route_9 |
 | DRC, LVS, grid, placement, macros, routing (antenna: the kit has no rules) | pass | pass (LVS traces metal and vias to the cells' pins; the kit has no device deck) | final_8 (sign-off) |
 | gate-level simulation, equivalence, crossings, structure | pass | pass | final_8 (sign-off) |
 | data slew, capacitance, fanout | <= 320 ps | pass at SS, TT and FF | final_8 (sign-off) |
-| clock slew at TT | <= 60 ps | **193.6 ps** (386 of 9,004 clock pins, gated leaves of the hazard entries) | final_8 (sign-off) |
+| clock slew at TT | <= 60 ps | **78.2 ps** (10 of 9,004 clock pins; final_8: 386 pins, 193.6 ps) | final_9 (sign-off) |
 | static IR drop, 3 mW per macro | <= 2% per rail | 1.46% VDD (10.2 mV at the tag RAM), 1.31% VSS | final_8 (sign-off) |
 | read return rate | <= 600 cycles per 100 lines | 598.5 | bench `+test=workload +seed=1` (final_8) |
 | write rate, concurrently | <= 600 cycles per 100 lines | 597.8 | bench `+test=workload +seed=1` (final_8) |
@@ -49,12 +50,12 @@ report misses its skew and insertion limits. Each miss stands in
 | synthesized cells | about 42,000 planned, at most 84,000 | 41,697 at HAZARD_ENTRIES = 48 (37,708 without buffers and ties) | final_8 (size) |
 | die area and aspect ratio | <= 19,531 um2, 1.99 to 2.01 | 197.64 x 98.82 um = 19,531 um2, 2.00 | final_8 (goals) |
 | utilization at start | 54% | 53.8% | run 8 (floorplan) |
-| core_clk insertion | <= 350 ps | 277.6 to **389.5 ps** at SS, 198.3 to 309.6 ps at FF | final_8 (`make clock-report`) |
-| core_clk skew | <= 80 ps | **111.8 ps** at SS, **111.3 ps** at FF (68.5 and 69.1 ps after the tree) | final_8 (`make clock-report`) |
-| rx_clk skew within a lane | <= 80 ps | 56.3 and 63.2 ps at SS | final_8 (`make clock-report`) |
+| core_clk insertion | <= 350 ps | 221.4 to 285.2 ps at SS, 164.1 to 221.3 ps at FF | final_9 (`make clock-report`) |
+| core_clk skew | <= 80 ps | 63.8 ps at SS, 57.2 ps at FF | final_9 (`make clock-report`) |
+| rx_clk skew within a lane | <= 80 ps | 30.4 and 28.8 ps at SS | final_9 (`make clock-report`) |
 | Gray pointer buses | <= 600 ps, spread <= 400 ps | at most 132.5 ps, spread at most 35.7 ps at SS | final_8 (`make check-gray`) |
-| TX data to forwarded clock | within +/-60 ps | lane 0 -48.7 to +44.5 ps, lane 1 -48.6 to +49.0 ps at SS (`doc/lane_table.rst`) | final_8 (`make check-lanes`) |
-| RX capture margin at the pins | >= 0 | setup 624.8 ps, hold 31.0 ps (lane 1) at SS | final_8 (`make check-lanes`) |
+| TX data to forwarded clock | within +/-60 ps | lane 0 -31.2 to +36.1 ps, lane 1 -45.0 to +43.7 ps at SS (`doc/lane_table.rst`) | final_9 (`make check-lanes`) |
+| RX capture margin at the pins | >= 0 | setup 632.9 ps, hold 21.5 ps (lane 1) at SS | final_9 (`make check-lanes`) |
 | Liberty models against the block's timing | within 1 ps or 1% | 2,224 arcs a corner, largest difference 0.001 ps | final_8 (`make check-views`) |
 | SLVT share | <= 32% | 5.3% of standard cells | final_8 (`make check-vt`) |
 | layers | M1 to M7 | M1 to M7 (floorplan check) | CI |
@@ -77,27 +78,19 @@ checks. The integration notes are in `doc/integration.rst`.
 there on a change to `rtl/` needs a reason from a report, a review finding or
 a failing test. No RTL changed after it.
 
-Open, each a row of `signoff/pending`: the clock slew at TT (193.6 ps against
-60), and the core_clk skew (111.8 ps against 80) and insertion (389.5 ps
-against 350) of the own clock report. All three come from the gated clock
-branches of the hazard entries, whose flops lie scattered over up to 122 um;
-two tree settings were tried in run 8 and one more on its stitched database
-(`runs/closure_8.rst`). The third attempt (run 9, `runs/closure_9.rst`)
-copies each scattered clock gate once for each group of nearby registers,
-splits the centre buffer by quadrant, gives each macro its own leaf buffer
-and builds leaves of ten within 20 um. At global route it gives core_clk
-214.5 to 276.3 ps at SS (skew 61.9 ps, 51.2 ps at FF) and no clock pin over
-60 ps at TT (worst 50.9 ps), against 266.6 to 460.1 ps, 193.5 ps and 316
-pins for run 8 on the same estimate; run 9 has not been routed yet, so the
-misses stay listed with final_8's figures. The run record (`runs/signoff.csv`) waits for a passing run. Release
-1.0 has not been made: no release run from a clean checkout has been recorded.
+Open, each a row of `signoff/pending`: hold at FF at 9 input ports
+(-13.7 ps, final_9; the flow's ECO, timing both corners in one session, read
++3.4 ps), the clock slew at TT (10 pins, 78.2 ps), and the run record
+(`runs/signoff.csv`), which waits for a passing run. The core_clk skew and
+insertion limits are met in final_9 (63.8 ps, 285.2 ps). Release 1.0 has not
+been made: no release run from a clean checkout has been recorded
+(`scripts/release_run.sh` is written for it).
 
 The figures of run 8 come from the flow of commit 1c80015 (stages up to
 detailed routing unchanged since 4601a20, with the RTL of ff1e11c); final_8
-is `scripts/signoff_all.sh` on that build at commit 5cefa59. The clock-tree
-stage of the current flow is run 9's, newer than those figures: a build of
-this commit gives run 9's tree and global route (cts_9, grt_9), and its
-routed and signed-off figures are not yet measured.
+is `scripts/signoff_all.sh` on that build at commit 5cefa59. Run 9 (cts_9 to
+final_9) was built with the flow of commit dcffe48 on run 8's stitched
+database, and its sign-off read the views committed with its figures.
 
 ## Building
 
