@@ -136,6 +136,7 @@ proc split_clock_leaves {max_sinks max_span} {
     set drivers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf*]
     set leaves 0
     set added 0
+    set moved 0
     foreach name $drivers {
         set inst [$block findInst $name]
         set net [[$inst findITerm Y] getNet]
@@ -143,8 +144,13 @@ proc split_clock_leaves {max_sinks max_span} {
             continue
         }
         set points {}
+        set drives_buffers 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] || [is_buffer [$iterm getInst]]} {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[is_buffer [$iterm getInst]]} {
+                set drives_buffers 1
                 continue
             }
             lassign [$iterm getAvgXY] found x y
@@ -159,6 +165,20 @@ proc split_clock_leaves {max_sinks max_span} {
             continue
         }
         set groups [gate_groups $points $max_sinks $max_span]
+        # The builder places a leaf at its first cluster's centre. Once the far
+        # sinks leave for siblings, the driver can stand far from those that
+        # stay: on run 9 a leaf 52 um from its ten registers gave them 78 ps
+        # of clock slew at TT. A leaf of registers alone moves to the centre
+        # of the group that it keeps.
+        if {!$drives_buffers} {
+            lassign [centre_of [lindex $groups 0]] x y
+            lassign [$inst getLocation] ix iy
+            if {abs([um $ix] - $x) + abs([um $iy] - $y) > $::env(CLOCK_LEAF_MOVE_UM)} {
+                $inst setLocation [dbu $x] [dbu $y]
+                $inst setPlacementStatus PLACED
+                incr moved
+            }
+        }
         if {[llength $groups] == 1} {
             continue
         }
@@ -182,5 +202,6 @@ proc split_clock_leaves {max_sinks max_span} {
         }
     }
     utl::info FLW 64 "$added leaf buffers added beside $leaves leaves, groups of at most $max_sinks register loads within $max_span um"
-    return $added
+    utl::info FLW 66 "$moved leaves moved to the centre of their registers, each more than $::env(CLOCK_LEAF_MOVE_UM) um from it"
+    return [expr {$added + $moved}]
 }

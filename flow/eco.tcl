@@ -3,6 +3,20 @@
 # reroute only the nets whose pins changed, and extract again.
 source flow/corners.tcl
 load_corners $flow_dir/5_2_route.odb {slow fast}
+
+# The kit has one extraction corner, so both timing corners read one SPEF.
+proc read_parasitics {spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+# The port budgets' reference register is picked as the SDC is read, from
+# the arrivals of that moment. Read before the parasitics (as up to run 9),
+# it lay 29 ps off the one that sign-off picks at the fast corner, and the
+# ECO read input hold at +3.4 ps where sign-off read -13.7 ps. As in
+# sign-off, the parasitics come first.
+read_parasitics $flow_dir/5_2_route.spef
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
@@ -20,19 +34,11 @@ source flow/stage_report.tcl
 
 set block [ord::get_db_block]
 
-# The kit has one extraction corner, so both timing corners read one SPEF.
-proc read_parasitics {spef} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-}
-
 proc worst {delay} {
     set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
     return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
 }
 
-read_parasitics $flow_dir/5_2_route.spef
 stage_report $flow_dir/reports/5_3_eco_before
 set setup_before [worst max]
 set hold_before [worst min]

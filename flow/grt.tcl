@@ -1,6 +1,12 @@
 # Global route, repair on its parasitics, decap and fill ahead of detailed routing
 source flow/corners.tcl
 load_corners $flow_dir/4_2_cts.odb {slow fast}
+# The port budgets' reference register is picked as the SDC is read, from
+# the arrivals of that moment: read with no wires, it lay 29 ps off the one
+# that sign-off picks at the fast corner (run 9), and input hold read that
+# much too well. The placement's wires are estimated first.
+set_flow_rc
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
