@@ -27,3 +27,8 @@ grt_9,grt,48,41697,37726,48926,-2.2,-2.2,,8.2,0,,,,closure_9.rst
 route_9,route,48,41679,,48926,1.7,0.0,,0.4,,0,,,closure_9.rst
 eco_9,eco,48,41679,,48926,6.8,0.0,,3.4,,,,,closure_9.rst
 final_9,signoff,48,41679,,48926,8.3,0.0,7.0,-13.7,,0,,,closure_9.rst
+cts_10,cts,48,41697,37726,48320,28.0,0.0,,5.0,,,,,closure_10.rst
+grt_10,grt,48,41697,37726,49076,23.1,0.0,,-1.7,0,,,,closure_10.rst
+route_10,route,48,41679,,49076,2.7,0.0,,3.9,,0,,,closure_10.rst
+eco_10,eco,48,41679,,49076,19.2,0.0,,5.1,,,,,closure_10.rst
+release_1.0,signoff,48,41679,,49076,19.2,0.0,2.8,4.9,,0,,,closure_10.rst
