@@ -10,87 +10,109 @@ credits. An APB slave on the west edge holds the credit limits, enables and
 status. The block is flat in ASAP7 (M1 to M7), with core_clk at 850 MHz, about
 42,000 synthesized cells and 18 SRAM macros.
 
-![Floorplan of the routed block, run final_9: register files and tag RAM (blue), cells (grey), clock cells (orange), M7 straps and pins](runs/routed.png)
+![Floorplan of the routed block, run release_1.0: register files and tag RAM (blue), cells (grey), clock cells (orange), M7 straps and pins](runs/routed.png)
 
 The specification is in `doc/plan.rst` (units, pipeline, floorplan, clocks and
 the derived sizes and margins) and `doc/interface.rst` (ports, flits,
 registers and resets). `doc/design_review.rst` keeps the review findings with
 the test or run that covers each, and `doc/models.rst` the protocol models.
 `doc/integration.rst` is for the chip team that places the block, with the
-generated pin map in `doc/pin_map.rst`.
+generated pin map in `doc/pin_map.rst` and the lane table in
+`doc/lane_table.rst`.
+
+## Release 1.0
+
+Galena-RMP 1.0 is released from the database of run release_1.0, made by
+`scripts/release_run.sh` from a clean checkout of commit 44f1444 on an empty
+build folder (record: `runs/release_1.0.rst`). That database is **signed
+off**: on it, `signoff run signoff/galena_rmp.toml --record` gave
+**SIGNOFF PASS** (29 passed) at commit fddb0b6, and `--release` gave
+**SIGNOFF PASS** (30 passed, record included) at commit cb0d161, with `signoff/pending` empty and every
+own check passing.
+
+The clean-checkout `make signoff` of 44f1444 itself ended in SIGNOFF FAIL,
+for two reasons that are not misses of the design: the committed views
+were still those of the previous run (rebuilt), and two pending rows
+(slack, clocks) had nothing left under them. The views from that run and
+the emptied pending list were committed at fddb0b6, the run record at
+cb0d161. A `make signoff` from a clean checkout of cb0d161 (or later) has
+**not** been run. The flow repeated itself exactly in the one comparison
+made (two builds of 44f1444 at 4 and 8 threads gave identical tree and
+global-route reports), and views, pending list and record are not inputs
+of any stage, so such a run is expected to rebuild the same database and
+pass; that is an expectation, not a result.
 
 ## Targets and results
 
-Figures come from the runs in `runs/runs.csv` (records in `runs/*.rst`,
-excerpts in `runs/excerpts/`) and from the testbench and sign-off runs named
-beside them. The design is **not signed off**. The latest whole sign-off,
-run final_9 (`runs/closure_9.rst`, flow of commit dcffe48 with the clock
-gates copied by location), gives SIGNOFF FAIL: 27 checks pass; slack fails on
-hold at FF at 9 input-port endpoints (-13.7 ps, listed in `signoff/pending`);
-clocks (10 of 9,004 pins over 60 ps at TT, worst 78.2 ps) and record are
-open. Every own check passes on final_9, the clock report included. Rows
-below that name final_8 (`runs/closure_8.rst`, SIGNOFF OPEN) were not
-re-read from final_9.
+Every figure below comes from run release_1.0: `scripts/release_run.sh`
+on a clean clone of commit 44f1444 with an empty build folder (`make signoff
+NUM_CORES=8`, 2 h 38 min; record `runs/release_1.0.rst`, stage records
+`runs/closure_10.rst`, excerpts `runs/excerpts/release_1.0.txt`). The stage
+rows name the stage of that run (cts_10 to eco_10 in `runs/runs.csv`); the
+rest are its sign-off (`signoff run`) or its own checks (`make check-*`,
+`make clock-report`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +28.3 ps after the tree, -2.2 ps at global route, +1.7 ps extracted, **+8.3 ps** at sign-off after the ECO | cts_9, grt_9, route_9, final_9 |
-| hold, both modes | >= 0 | **-13.7 ps** at FF (fab_wdata_strb[24], 9 input-port endpoints); TX rows at SS: worst slack 15.9 ps (lane 0), 7.0 ps (lane 1) | final_9 (sign-off) |
-| global route overflow | 0 | 0 on every layer | grt_8 |
-| detailed route violations | 0 | 0 after iteration 6 (71 min on 12 threads) | route_9 |
-| DRC, LVS, grid, placement, macros, routing (antenna: the kit has no rules) | pass | pass (LVS traces metal and vias to the cells' pins; the kit has no device deck) | final_8 (sign-off) |
-| gate-level simulation, equivalence, crossings, structure | pass | pass | final_8 (sign-off) |
-| data slew, capacitance, fanout | <= 320 ps | pass at SS, TT and FF | final_8 (sign-off) |
-| clock slew at TT | <= 60 ps | **78.2 ps** (10 of 9,004 clock pins; final_8: 386 pins, 193.6 ps) | final_9 (sign-off) |
-| static IR drop, 3 mW per macro | <= 2% per rail | 1.46% VDD (10.2 mV at the tag RAM), 1.31% VSS | final_8 (sign-off) |
-| read return rate | <= 600 cycles per 100 lines | 598.5 | bench `+test=workload +seed=1` (final_8) |
-| write rate, concurrently | <= 600 cycles per 100 lines | 597.8 | bench `+test=workload +seed=1` (final_8) |
-| round trip of that run | >= 3 x 48 - 4 = 140 cycles | 142.6 | bench `+test=workload +seed=1` |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +28.0 ps after the tree, +23.1 ps after repair at global route, +2.7 ps extracted, **+19.2 ps** after the ECO and at sign-off | cts_10, grt_10, route_10, eco_10, release_1.0 |
+| hold, both modes, every corner | >= 0 | **+4.9 ps** at FF (`scan_in_rx0[1]` to a lane 0 entry's scan input); +21.4 ps at SS | release_1.0 (sign-off) |
+| TX outputs against the forwarded clock, with 8 ps uncertainty | >= 0 | setup +4.1 ps (SS), +2.8 ps (FF); hold +7.8 ps (SS) | release_1.0 (sign-off) |
+| global route overflow | 0 | 0 on every layer | grt_10 |
+| detailed route violations | 0 | 0 after iteration 4 (67 min on 12 threads) | route_10 |
+| DRC, LVS, grid, placement, macros, routing (antenna: the kit has no rules) | pass | pass (LVS traces metal and vias to the cells' pins; the kit has no device deck) | release_1.0 (sign-off) |
+| gate-level simulation, equivalence, crossings, structure | pass | pass | release_1.0 (sign-off) |
+| data slew, capacitance, fanout | <= 320 ps | pass at SS, TT and FF (worst slew 314.3 ps at SS) | release_1.0 (sign-off) |
+| clock slew at TT | <= 60 ps | **34.9 ps** (0 of 9,004 clock pins over) | release_1.0 (sign-off) |
+| static IR drop, 3 mW per macro | <= 2% per rail | 1.46% VDD (10.2 mV at the tag RAM), 1.31% VSS | release_1.0 (sign-off) |
+| read return rate | <= 600 cycles per 100 lines | 598.5 | bench `+test=workload +seed=1` (release_1.0 sign-off) |
+| write rate, concurrently | <= 600 cycles per 100 lines | 597.8 | bench `+test=workload +seed=1` (release_1.0 sign-off) |
+| round trip of that run | >= 3 x 48 - 4 = 140 cycles | 142.6 | bench `+test=workload +seed=1` (release_1.0 sign-off) |
 | request to first TX header | <= 7 cycles | 5 (read), 6 (write) | bench, lone requests on all 48 entries |
-| synthesized cells | about 42,000 planned, at most 84,000 | 41,697 at HAZARD_ENTRIES = 48 (37,708 without buffers and ties) | final_8 (size) |
-| die area and aspect ratio | <= 19,531 um2, 1.99 to 2.01 | 197.64 x 98.82 um = 19,531 um2, 2.00 | final_8 (goals) |
-| utilization at start | 54% | 53.8% | run 8 (floorplan) |
-| core_clk insertion | <= 350 ps | 221.4 to 285.2 ps at SS, 164.1 to 221.3 ps at FF | final_9 (`make clock-report`) |
-| core_clk skew | <= 80 ps | 63.8 ps at SS, 57.2 ps at FF | final_9 (`make clock-report`) |
-| rx_clk skew within a lane | <= 80 ps | 30.4 and 28.8 ps at SS | final_9 (`make clock-report`) |
-| Gray pointer buses | <= 600 ps, spread <= 400 ps | at most 132.5 ps, spread at most 35.7 ps at SS | final_8 (`make check-gray`) |
-| TX data to forwarded clock | within +/-60 ps | lane 0 -31.2 to +36.1 ps, lane 1 -45.0 to +43.7 ps at SS (`doc/lane_table.rst`) | final_9 (`make check-lanes`) |
-| RX capture margin at the pins | >= 0 | setup 632.9 ps, hold 21.5 ps (lane 1) at SS | final_9 (`make check-lanes`) |
-| Liberty models against the block's timing | within 1 ps or 1% | 2,224 arcs a corner, largest difference 0.001 ps | final_8 (`make check-views`) |
-| SLVT share | <= 32% | 5.3% of standard cells | final_8 (`make check-vt`) |
+| synthesized cells | about 42,000 planned, at most 84,000 | 41,679 at HAZARD_ENTRIES = 48 (37,708 without buffers and ties); 49,076 placed | release_1.0 (size) |
+| die area and aspect ratio | <= 19,531 um2, 1.99 to 2.01 | 197.64 x 98.82 um = 19,531 um2, 2.00 | release_1.0 (goals) |
+| utilization at start | 54% | 53.8% | release_1.0 (`make check-vt`) |
+| core_clk insertion | <= 350 ps | 206.5 to 260.4 ps at SS, 147.8 to 197.5 ps at FF | release_1.0 (`make clock-report`) |
+| core_clk skew | <= 80 ps | 53.9 ps at SS, 49.7 ps at FF | release_1.0 (`make clock-report`) |
+| rx_clk skew within a lane | <= 80 ps | 30.1 and 36.6 ps at SS | release_1.0 (`make clock-report`) |
+| Gray pointer buses | <= 600 ps, spread <= 400 ps | at most 128.7 ps, spread at most 29.0 ps at SS | release_1.0 (`make check-gray`) |
+| TX data to forwarded clock | within +/-60 ps | lane 0 -36.3 to +32.7 ps, lane 1 -44.2 to +47.9 ps at SS (`doc/lane_table.rst`) | release_1.0 (`make check-lanes`) |
+| RX capture margin at the pins | >= 0 | setup 630.3 ps, hold 27.8 ps (lane 1) at SS | release_1.0 (`make check-lanes`) |
+| Liberty models against the block's timing | within 1 ps or 1% | 2,224 arcs a corner, largest difference 0.001 ps | release_1.0 (`make check-views`) |
+| SLVT share | <= 32% | 4.9% of standard cells | release_1.0 (`make check-vt`) |
+| scan shift | every chain flushes | 13 chains, 0 misses | release_1.0 (`make check-scan`) |
+| four-state reset | no unknown after reset | 56,720 checks, 0 unknown | release_1.0 (`make check-xcheck`) |
 | layers | M1 to M7 | M1 to M7 (floorplan check) | CI |
-| mutants | 85% of all, 70% in control | 27 of 30, 18 of 20 (survivors answered in `runs/bench_mutants.rst`) | final_8 (sign-off) |
-| coverage | 90% of lines and branches | 99.87% and 99.41% | final_8 (sign-off) |
+| mutants | 85% of all, 70% in control | 27 of 30, 18 of 20 (survivors answered in `runs/bench_mutants.rst`) | release_1.0 (sign-off) |
+| coverage | 90% of lines and branches | 99.87% and 99.41% | release_1.0 (sign-off) |
 
 ## What is closed and what is open
 
 Closed: the specification, the review tables and the protocol models; the
 RTL at full size (HAZARD_ENTRIES = 48) and its testbench, whose twelve runs
 pass with the mutant and coverage bars met; the constraints for both modes;
-the flow through global placement in CI, with its landing and floorplan
-checks; scan chains that shift in simulation; setup and hold in both modes at
-every corner on the extracted database, slew and capacitance, IR drop and the
-lane table; and the hand-off views (`make views`), whose committed abstract
-and Liberty models pass sign-off's rebuilt check and the project's own view
-checks. The integration notes are in `doc/integration.rst`.
+the flow from the sources to GDS and the hand-off views; every sign-off
+check on the release database (setup, hold, clock slew and skew at every
+corner, electrical, IR drop, DRC, LVS, equivalence, gate-level simulation,
+rebuilt views, goals and record); and every own check (core_clk insertion
+and skew, rx_clk skew, Gray buses, SLVT share, lane table, four-state reset,
+scan shift and the views' arcs). The hand-off views (`make views`) and the
+integration notes (`doc/integration.rst`) are written from the release
+database.
+
+Open: `signoff/pending` is empty. A clean-checkout `make signoff` of the
+commit that holds the release's views and record is still to be run (see
+above). Noted but not a miss: sign-off's power figure puts 115.1 mW in the
+18 macros, against the 3 mW each (54 mW) that the IR target assumes
+(`doc/integration.rst`, Open items).
 
 **RTL freeze** is declared at commit ff1e11c (`runs/rtl_freeze.rst`): from
 there on a change to `rtl/` needs a reason from a report, a review finding or
 a failing test. No RTL changed after it.
 
-Open, each a row of `signoff/pending`: hold at FF at 9 input ports
-(-13.7 ps, final_9; the flow's ECO, timing both corners in one session, read
-+3.4 ps), the clock slew at TT (10 pins, 78.2 ps), and the run record
-(`runs/signoff.csv`), which waits for a passing run. The core_clk skew and
-insertion limits are met in final_9 (63.8 ps, 285.2 ps). Release 1.0 has not
-been made: no release run from a clean checkout has been recorded
-(`scripts/release_run.sh` is written for it).
-
-The figures of run 8 come from the flow of commit 1c80015 (stages up to
-detailed routing unchanged since 4601a20, with the RTL of ff1e11c); final_8
-is `scripts/signoff_all.sh` on that build at commit 5cefa59. Run 9 (cts_9 to
-final_9) was built with the flow of commit dcffe48 on run 8's stitched
-database, and its sign-off read the views committed with its figures.
+Earlier runs and their records: run 8 (`runs/closure_8.rst`, final_8,
+SIGNOFF OPEN) and run 9 (`runs/closure_9.rst`, final_9, SIGNOFF FAIL on
+hold at FF and TT clock slew); `runs/closure_10.rst` finds the causes of
+final_9's two misses and gives the release run's stages.
 
 ## Building
 
