@@ -22,6 +22,9 @@ generated pin map in `doc/pin_map.rst` and the lane table in
 
 ## Release 1.0
 
+Release 1.0 is commit cb0d161 (views, empty pending list and run record) with
+the database of run release_1.0.
+
 Galena-RMP 1.0 is released from the database of run release_1.0, made by
 `scripts/release_run.sh` from a clean checkout of commit 44f1444 on an empty
 build folder (record: `runs/release_1.0.rst`). That database is **signed
