@@ -169,3 +169,25 @@ The run's views were then committed and the pending rows removed
 PASS (29 passed, record written), and after the record was committed
 (cb0d161), ``signoff run --release`` gave SIGNOFF PASS (30 passed). The
 release record is ``runs/release_1.0.rst``.
+
+The TX exceptions' assertion
+----------------------------
+
+Sign-off's exceptions check passes and notes that the two multicycle paths
+to the TX data ports (``set_multicycle_path -setup 0`` and ``-hold -1`` in
+the functional SDC) are not proved by it and need the project's proof or
+assertion. After the release, the testbench gained that assertion: outside
+core reset, no TX data bit may change within a quarter of a core cycle of a
+rising edge of its lane's forwarded clock, before or after it, which is the
+same-edge relation that the exceptions assume.
+
+- Bad input: with the forwarded clock's inverter replaced by a buffer in a
+  scratch copy of ``rtl/rmp_clock_forward.sv``, the bench (built with
+  sign-off's Verilator command line) fails ``+test=lanes +seed=6`` at once:
+  ``ERROR 78.204 ns, cycle 67: tx_data0 changes 0.000 ns after a rising edge
+  of tx_fclk0, not near its falling edge``.
+- Good input: all twelve runs of the bench pass with the assertion (same
+  build, same command lines as sign-off's bench check).
+
+This was added after the release sign-off, so the release's bench,
+gate-level simulation and mutant figures come from the bench without it.

@@ -815,6 +815,35 @@ module galena_rmp_tb;
   int far_inject_value = 0;
   longint far_inject_cycle = 0;
 
+  // TX words against their forwarded clocks. The functional constraints check
+  // each word against the falling edge of its lane's forwarded clock that the
+  // core_clk edge launching the word makes (set_multicycle_path -setup 0 and
+  // -hold -1 to the TX data ports), and the PHY samples it on the rising edge
+  // half a cycle later. That holds only if every word changes near a falling
+  // edge of its forwarded clock: outside core reset, no TX data bit may change
+  // within a quarter of a core cycle of a rising edge, before or after it.
+  realtime tx_last_rise [2] = '{-1.0e6, -1.0e6};
+  realtime tx_last_change [2] = '{-1.0e6, -1.0e6};
+
+  function automatic void tx_word_change(int lane);
+    if (core_rst_n && $realtime - tx_last_rise[lane] < core_period / 4.0)
+      fail($sformatf("tx_data%0d changes %0.3f ns after a rising edge of tx_fclk%0d, not near its falling edge",
+                     lane, $realtime - tx_last_rise[lane], lane));
+    tx_last_change[lane] = $realtime;
+  endfunction
+
+  function automatic void tx_clock_rise(int lane);
+    if (core_rst_n && $realtime - tx_last_change[lane] < core_period / 4.0)
+      fail($sformatf("tx_data%0d changed %0.3f ns before a rising edge of tx_fclk%0d, not near its falling edge",
+                     lane, $realtime - tx_last_change[lane], lane));
+    tx_last_rise[lane] = $realtime;
+  endfunction
+
+  always @(tx_data0) tx_word_change(0);
+  always @(tx_data1) tx_word_change(1);
+  always @(posedge tx_fclk0) tx_clock_rise(0);
+  always @(posedge tx_fclk1) tx_clock_rise(1);
+
   // TX sampling on the forwarded clocks
   always @(posedge tx_fclk0) begin
     tx_edges0++;

@@ -102,6 +102,12 @@ scan shift and the views' arcs). The hand-off views (`make views`) and the
 integration notes (`doc/integration.rst`) are written from the release
 database.
 
+After the release, the testbench gained an assertion for the two TX
+multicycle exceptions (no TX data change within a quarter cycle of a rising
+edge of the lane's forwarded clock), seen to fail with a non-inverted
+forwarded clock (`runs/closure_10.rst`); the release's bench, gate-level and
+mutant figures come from the bench without it.
+
 Open: `signoff/pending` is empty. A clean-checkout `make signoff` of the
 commit that holds the release's views and record is still to be run (see
 above). Noted but not a miss: sign-off's power figure puts 115.1 mW in the
