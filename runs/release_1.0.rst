@@ -116,8 +116,21 @@ What was not run
 A ``make signoff`` from a clean checkout of cb0d161, the commit that holds
 the release's views, empty pending list and record, has not been run. The
 views, the pending list and the record are read only by sign-off, not by any
-stage of the flow, and a second build of 44f1444 in the working copy
-(``make grt NUM_CORES=4``, started beside the release run) gave tree and
-global-route reports equal to the release run's to the last digit. A clean
-run of cb0d161 is therefore expected to rebuild the release database and
-pass; that has not been shown.
+stage of the flow. A second build of the same flow in the working copy
+(``make grt NUM_CORES=4``, then ``make views NUM_CORES=4``, the flow of
+44f1444) gave:
+
+- tree and global-route reports equal to the release run's to the last
+  digit, the same violation counts in every detailed-routing iteration, and
+  a ``6_final.def`` byte for byte equal to the release's;
+- an abstract (``galena_rmp.lef``) equal to the committed one;
+- Liberty models with the same lines as the committed ones, but with the
+  timing arcs of ``core_rst_n`` (a reset input timed against ``core_clk``,
+  ``rx_clk0`` and ``rx_clk1``) in another order. ``signoff run --only
+  rebuilt`` on that build fails: 18 entries of each model differ, all of
+  them those arcs' related pins and values.
+
+So a clean-checkout run of cb0d161 is expected to rebuild the same
+database and to fail the rebuilt check on that order alone, until
+``flow/views.tcl`` writes the arcs of a pin in a fixed order. That change
+is not made.

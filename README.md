@@ -39,11 +39,14 @@ were still those of the previous run (rebuilt), and two pending rows
 (slack, clocks) had nothing left under them. The views from that run and
 the emptied pending list were committed at fddb0b6, the run record at
 cb0d161. A `make signoff` from a clean checkout of cb0d161 (or later) has
-**not** been run. The flow repeated itself exactly in the one comparison
-made (two builds of 44f1444 at 4 and 8 threads gave identical tree and
-global-route reports), and views, pending list and record are not inputs
-of any stage, so such a run is expected to rebuild the same database and
-pass; that is an expectation, not a result.
+**not** been run, and it is expected to fail the rebuilt check: a second
+build of the same flow in the working copy (`make views NUM_CORES=4`, the
+flow of 44f1444) gave a DEF and an abstract identical to the release's, and
+Liberty models with the same lines, but with the timing arcs of
+`core_rst_n`, a reset input timed against several clocks, in another order;
+`signoff run --only rebuilt` reads that as 18 entries differing in each
+model (`runs/release_1.0.rst`). The views generator must write those arcs in
+a fixed order before a clean-checkout run can pass.
 
 ## Targets and results
 
@@ -109,8 +112,9 @@ forwarded clock (`runs/closure_10.rst`); the release's bench, gate-level and
 mutant figures come from the bench without it.
 
 Open: `signoff/pending` is empty. A clean-checkout `make signoff` of the
-commit that holds the release's views and record is still to be run (see
-above). Noted but not a miss: sign-off's power figure puts 115.1 mW in the
+commit that holds the release's views and record is still to be run, after
+the views generator writes the arcs of multi-clock pins in a fixed order
+(see above). Noted but not a miss: sign-off's power figure puts 115.1 mW in the
 18 macros, against the 3 mW each (54 mW) that the IR target assumes
 (`doc/integration.rst`, Open items).
 
