@@ -85,3 +85,16 @@ doc-lanes: check-lanes
 Its figures are from run $(RUN), with the flow at commit $(shell git rev-parse --short HEAD).\
 No path in it passes through an SRAM macro, so none rests on the typical-only\
 SRAM model.' $(CHECKS_DIR)/lane_table.rst > doc/lane_table.rst
+
+# The Liberty models' fixed arc order (flow/lib_order.tcl): the same arcs in
+# another order must sort to the same file, a changed value or an unbalanced
+# group must not. With the sorting taken out, the first case fails.
+.PHONY: test-lib-order
+test-lib-order:
+	@cases=tests/cases; \
+	tclsh tests/lib_order.tcl $$cases/lib_order_a.lib $$cases/lib_order_b.lib || exit 1; \
+	tclsh tests/lib_order.tcl $$cases/lib_order_a.lib $$cases/lib_order_changed.lib; \
+	    [ $$? -eq 1 ] || { echo "test-lib-order: a changed value sorted to the same model"; exit 1; }; \
+	tclsh tests/lib_order.tcl $$cases/lib_order_a.lib $$cases/lib_order_unbalanced.lib; \
+	    [ $$? -eq 2 ] || { echo "test-lib-order: an unbalanced model was not refused"; exit 1; }; \
+	echo "test-lib-order: passed"

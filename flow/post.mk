@@ -252,7 +252,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(addprefix $(FLOW_DIR)/6_final_,$(addsuffix .sp
 $(FLOW_DIR)/$(DESIGN)_views.sdc: $(HANDOFF_DIR)/$(DESIGN)_func.sdc
 	sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/6_final_%.spef $(FLOW_DIR)/$(DESIGN)_views.sdc flow/views.tcl
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/6_final_%.spef $(FLOW_DIR)/$(DESIGN)_views.sdc flow/views.tcl flow/lib_order.tcl
 	$(call run,6_views_$*,VIEW_CORNER=$* VIEW_SDC=$(FLOW_DIR)/$(DESIGN)_views.sdc VIEW_LIB=$@ \
 	    $(OPENROAD) flow/views.tcl)
 

@@ -65,6 +65,10 @@ mkdir -p "$logs"
 # The source checks read only the RTL and the bench, so they run beside the flow.
 start_step sources signoff_run "$logs/signoff_sources" --only "$source_checks"
 
+# The Liberty models' fixed arc order, on its own small cases
+start_step lib_order make test-lib-order
+finish lib_order
+
 # Once placed, the landing checks, the early sign-off and the floorplan check
 # all read the same database and run side by side.
 start_step place make place NUM_CORES="$threads"
