@@ -32,3 +32,5 @@ grt_10,grt,48,41697,37726,49076,23.1,0.0,,-1.7,0,,,,closure_10.rst
 route_10,route,48,41679,,49076,2.7,0.0,,3.9,,0,,,closure_10.rst
 eco_10,eco,48,41679,,49076,19.2,0.0,,5.1,,,,,closure_10.rst
 release_1.0,signoff,48,41679,,49076,19.2,0.0,2.8,4.9,,0,,,closure_10.rst
+rebuild_11,signoff,48,41679,,49076,19.2,0.0,2.8,4.9,,0,,,clean_11.rst
+clean_11,signoff,48,41679,,49076,19.2,0.0,2.8,4.9,,0,,,clean_11.rst

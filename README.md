@@ -20,33 +20,30 @@ the test or run that covers each, and `doc/models.rst` the protocol models.
 generated pin map in `doc/pin_map.rst` and the lane table in
 `doc/lane_table.rst`.
 
-## Release 1.0
+## Release 1.0.1 and release 1.0
 
-Release 1.0 is commit cb0d161 (views, empty pending list and run record) with
-the database of run release_1.0.
+Release 1.0.1 is commit 1f23952 with the database of run clean_11, and it
+is the one to integrate. Run clean_11 is `scripts/release_run.sh 1f23952`:
+a clean clone, an empty build folder and `make signoff NUM_CORES=8`, which
+gave **SIGNOFF PASS** (30 passed) with every own check passing, in 1 h 28
+min (record `runs/clean_11.rst`, excerpts `runs/excerpts/clean_11.txt`).
+On its database, `signoff run --release` at the same commit gave **SIGNOFF
+PASS** (30 passed, nothing left unrun). It is the same design as release
+1.0: every figure that sign-off records (`runs/signoff.csv`) and every
+own-check figure came out the same, and the routed picture is byte-equal
+to release 1.0's. What differs is the order of the timing arcs in the
+committed Liberty models: `flow/views.tcl` now writes each pin's arcs
+sorted (`flow/lib_order.tcl`), so that two builds give byte-equal models.
+A second build of the same flow in the working copy (run rebuild_11, the
+one that made the committed models) gave the same DEF, abstract, models
+and netlist byte for byte, and also SIGNOFF PASS.
 
-Galena-RMP 1.0 is released from the database of run release_1.0, made by
-`scripts/release_run.sh` from a clean checkout of commit 44f1444 on an empty
-build folder (record: `runs/release_1.0.rst`). That database is **signed
-off**: on it, `signoff run signoff/galena_rmp.toml --record` gave
-**SIGNOFF PASS** (29 passed) at commit fddb0b6, and `--release` gave
-**SIGNOFF PASS** (30 passed, record included) at commit cb0d161, with `signoff/pending` empty and every
-own check passing.
-
-The clean-checkout `make signoff` of 44f1444 itself ended in SIGNOFF FAIL,
-for two reasons that are not misses of the design: the committed views
-were still those of the previous run (rebuilt), and two pending rows
-(slack, clocks) had nothing left under them. The views from that run and
-the emptied pending list were committed at fddb0b6, the run record at
-cb0d161. A `make signoff` from a clean checkout of cb0d161 (or later) has
-**not** been run, and it is expected to fail the rebuilt check: a second
-build of the same flow in the working copy (`make views NUM_CORES=4`, the
-flow of 44f1444) gave a DEF and an abstract identical to the release's, and
-Liberty models with the same lines, but with the timing arcs of
-`core_rst_n`, a reset input timed against several clocks, in another order;
-`signoff run --only rebuilt` reads that as 18 entries differing in each
-model (`runs/release_1.0.rst`). The views generator must write those arcs in
-a fixed order before a clean-checkout run can pass.
+Release 1.0 is commit cb0d161 with the database of run release_1.0
+(`runs/release_1.0.rst`): `--record` and `--release` gave SIGNOFF PASS on
+that database, but the clean-checkout run of its flow failed on
+bookkeeping (views of the previous run, emptied pending rows), and a clean
+checkout of cb0d161 would have failed the rebuilt check on the arc order
+above.
 
 ## Targets and results
 
@@ -56,7 +53,10 @@ NUM_CORES=8`, 2 h 38 min; record `runs/release_1.0.rst`, stage records
 `runs/closure_10.rst`, excerpts `runs/excerpts/release_1.0.txt`). The stage
 rows name the stage of that run (cts_10 to eco_10 in `runs/runs.csv`); the
 rest are its sign-off (`signoff run`) or its own checks (`make check-*`,
-`make clock-report`).
+`make clock-report`). Run clean_11 (clean checkout of 1f23952, release
+1.0.1) printed the same figure in every row: the same stage reports (+28.0,
++23.1, +2.7 and +19.2 ps), the same sign-off figures and the same own-check
+tables (`runs/excerpts/clean_11.txt`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -96,27 +96,27 @@ rest are its sign-off (`signoff run`) or its own checks (`make check-*`,
 Closed: the specification, the review tables and the protocol models; the
 RTL at full size (HAZARD_ENTRIES = 48) and its testbench, whose twelve runs
 pass with the mutant and coverage bars met; the constraints for both modes;
-the flow from the sources to GDS and the hand-off views; every sign-off
-check on the release database (setup, hold, clock slew and skew at every
+the flow from the sources to GDS and the hand-off views; one `make signoff`
+from a clean checkout (run clean_11, commit 1f23952) that gives SIGNOFF
+PASS, with every sign-off check (setup, hold, clock slew and skew at every
 corner, electrical, IR drop, DRC, LVS, equivalence, gate-level simulation,
-rebuilt views, goals and record); and every own check (core_clk insertion
+rebuilt views, goals and record) and every own check (core_clk insertion
 and skew, rx_clk skew, Gray buses, SLVT share, lane table, four-state reset,
-scan shift and the views' arcs). The hand-off views (`make views`) and the
-integration notes (`doc/integration.rst`) are written from the release
-database.
+scan shift and the views' arcs) passing, and `--release` passing on its
+database. The hand-off views (`make views`) and the integration notes
+(`doc/integration.rst`) describe that database.
 
-After the release, the testbench gained an assertion for the two TX
-multicycle exceptions (no TX data change within a quarter cycle of a rising
-edge of the lane's forwarded clock), seen to fail with a non-inverted
-forwarded clock (`runs/closure_10.rst`); the release's bench, gate-level and
-mutant figures come from the bench without it.
+The testbench's assertion for the two TX multicycle exceptions (no TX data
+change within a quarter cycle of a rising edge of the lane's forwarded
+clock; seen to fail with a non-inverted forwarded clock,
+`runs/closure_10.rst`) came after release 1.0, so release 1.0's bench,
+gate-level and mutant figures come from the bench without it; run
+clean_11's come from the bench with it, and are the same figures.
 
-Open: `signoff/pending` is empty. A clean-checkout `make signoff` of the
-commit that holds the release's views and record is still to be run, after
-the views generator writes the arcs of multi-clock pins in a fixed order
-(see above). Noted but not a miss: sign-off's power figure puts 115.1 mW in the
-18 macros, against the 3 mW each (54 mW) that the IR target assumes
-(`doc/integration.rst`, Open items).
+Open: `signoff/pending` is empty, and no target is missed. Noted but not a
+miss: sign-off's power figure puts 115.1 mW in the 18 macros, against the
+3 mW each (54 mW) that the IR target assumes (`doc/integration.rst`, Open
+items); sign-off's DRC checks a sample of the die (see the DRC row).
 
 **RTL freeze** is declared at commit ff1e11c (`runs/rtl_freeze.rst`): from
 there on a change to `rtl/` needs a reason from a report, a review finding or
