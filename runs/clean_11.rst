@@ -145,6 +145,34 @@ What was not run or not compared
 - Release 1.0's database (run release_1.0) was not at hand, so the
   equality with it rests on the picture, the recorded figures and the
   earlier comparison in ``runs/release_1.0.rst``, not on its DEF.
-- Sign-off's DRC samples the die: its note reads "the deck ran on 40 of
-  the die's 200 windows; --seed draws others". The windows that other seeds
-  drew are in the next section where they were run.
+- Sign-off's DRC samples the die (next section); about 25 of its 200
+  windows, most of them over the SRAM macros, were drawn by none of 30
+  draws.
+
+Sign-off DRC over more of the die
+---------------------------------
+
+Sign-off's drc check runs the kit's deck on a sample of 10 um windows; its
+note on this run reads "the deck ran on 40 of the die's 200 windows; --seed
+draws others". On the clone's build folder at 1f23952, ``signoff run
+--only drc --seed N -j 3`` was run for N = 1 to 29 (five at a time, each
+with its own ``--out``): every one passed (3 of 3 items, 0 violations;
+between 24,000 and 25,500 markers in the 14 to 16 rules that stock blocks
+break, which it does not judge). ``scripts/drc_windows.py`` places each
+draw's window clips in the die's grid:
+
+::
+
+    after 1 runs 40 of 200 windows drawn, 18.4% of the die's area
+    after 5 runs 117 of 200 windows drawn, 51.6% of the die's area
+    after 30 runs 175 of 200 windows drawn, 72.9% of the die's area
+    never drawn: 25 windows; 14 wholly and 8 partly over the 18 macros, 3 clear of them
+
+(the area counts each clip's clipped shapes shrunk by the clip's margin, so
+it reads low; the window count places each clip by the centre of those
+shapes, so a clip with shapes on one side may be counted in its
+neighbour). The windows that no draw reached lie over the register files
+and the tag RAM, whose layout sign-off's DRC does not have (they are black
+boxes there), and three at the north-east corner. The routing over the
+macros in those windows was checked only by the detailed router's own
+rule check (0 violations), not by the deck.

@@ -65,7 +65,7 @@ tables (`runs/excerpts/clean_11.txt`).
 | TX outputs against the forwarded clock, with 8 ps uncertainty | >= 0 | setup +4.1 ps (SS), +2.8 ps (FF); hold +7.8 ps (SS) | release_1.0 (sign-off) |
 | global route overflow | 0 | 0 on every layer | grt_10 |
 | detailed route violations | 0 | 0 after iteration 4 (67 min on 12 threads) | route_10 |
-| DRC, LVS, grid, placement, macros, routing (antenna: the kit has no rules) | pass | pass (LVS traces metal and vias to the cells' pins; the kit has no device deck) | release_1.0 (sign-off) |
+| DRC, LVS, grid, placement, macros, routing (antenna: the kit has no rules) | pass | pass (LVS traces metal and vias to the cells' pins; the kit has no device deck). Sign-off's DRC draws 40 of 200 windows of 10 um; 30 draws (the default and `--seed` 1 to 29) all passed and reached about 175 windows, at least 72.9% of the die; the rest lie mostly over the macros (`runs/clean_11.rst`) | release_1.0, clean_11 (sign-off) |
 | gate-level simulation, equivalence, crossings, structure | pass | pass | release_1.0 (sign-off) |
 | data slew, capacitance, fanout | <= 320 ps | pass at SS, TT and FF (worst slew 314.3 ps at SS) | release_1.0 (sign-off) |
 | clock slew at TT | <= 60 ps | **34.9 ps** (0 of 9,004 clock pins over) | release_1.0 (sign-off) |
@@ -116,7 +116,9 @@ clean_11's come from the bench with it, and are the same figures.
 Open: `signoff/pending` is empty, and no target is missed. Noted but not a
 miss: sign-off's power figure puts 115.1 mW in the 18 macros, against the
 3 mW each (54 mW) that the IR target assumes (`doc/integration.rst`, Open
-items); sign-off's DRC checks a sample of the die (see the DRC row).
+items); sign-off's DRC checks a sample of the die, and about 25 windows,
+most of them over the macros, were drawn by none of 30 draws (see the DRC
+row).
 
 **RTL freeze** is declared at commit ff1e11c (`runs/rtl_freeze.rst`): from
 there on a change to `rtl/` needs a reason from a report, a review finding or
@@ -140,6 +142,7 @@ final_9's two misses and gives the release run's stages.
 | `make check-views` | each Liberty model against the block's own timing at the fabric and APB ports, and the abstract against the GDS |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/galena_rmp.toml` and the project's own checks |
 | `scripts/release_run.sh [COMMIT]` | the release run: a clean clone of the commit beside this working copy, with an empty build folder, then `make signoff NUM_CORES=8`; writes the verdict, the own checks and the stage times to `build/release/summary.txt` in the clone |
+| `scripts/drc_windows.py` | which windows of the die a set of sign-off DRC runs (`--seed`) drew, and where the rest lie against the macros; it checks nothing itself |
 | `make model` | the Murphi models and the reference model's self-test (outside CI) |
 
 Each stage reruns only when the content of its inputs changes. Thread counts
