@@ -41,9 +41,9 @@ and netlist byte for byte, and also SIGNOFF PASS.
 Release 1.0 is commit cb0d161 with the database of run release_1.0
 (`runs/release_1.0.rst`): `--record` and `--release` gave SIGNOFF PASS on
 that database, but the clean-checkout run of its flow failed on
-bookkeeping (views of the previous run, emptied pending rows), and a clean
-checkout of cb0d161 would have failed the rebuilt check on the arc order
-above.
+bookkeeping (views of the previous run, emptied pending rows). A clean
+checkout of cb0d161 was not run; it was expected to fail the rebuilt check
+on the arc order above, which a second build of its flow showed.
 
 ## Targets and results
 
