@@ -63,11 +63,18 @@ if {!$::env(ECO_REPAIR)} {
 
 # Threshold swaps only. The kit's three flavours of a cell share footprint,
 # pins and wiring, so these edits need no placement and no routing.
+# When pins stay over their slew limit after the swaps, and ECO_SPLIT is on,
+# the nets that carry them are split (flow/eco_split.tcl), placed and
+# rerouted below.
+set eco_edit repair
 if {!$::env(ECO_ROUTE)} {
     source flow/eco_vt.tcl
-    save_checkpoint 5_3_eco
-    file copy -force $flow_dir/5_2_route.spef $flow_dir/5_3_eco.spef
-    exit
+    if {!$::env(ECO_SPLIT) || [sta::max_slew_violation_count] == 0} {
+        save_checkpoint 5_3_eco
+        file copy -force $flow_dir/5_2_route.spef $flow_dir/5_3_eco.spef
+        exit
+    }
+    set eco_edit split
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -85,22 +92,26 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-# The scan-enable leaf nets keep their wires. In the clean build, rebuffering
-# them moved SE pins onto new nets whose pins then had no access point
-# (DRT-1231) among the routed wires around them. Both sign-off modes hold
-# scan_en constant; their slew stands in the electrical report.
-set scan_enable_nets [get_nets -quiet -of_objects [get_pins -quiet */SE]]
-if {[llength $scan_enable_nets] > 0} {
-    set_dont_touch $scan_enable_nets
+if {$eco_edit eq "split"} {
+    source flow/eco_split.tcl
+} else {
+    # The scan-enable leaf nets keep their wires. In the clean build, rebuffering
+    # them moved SE pins onto new nets whose pins then had no access point
+    # (DRT-1231) among the routed wires around them. Both sign-off modes hold
+    # scan_en constant; their slew stands in the electrical report.
+    set scan_enable_nets [get_nets -quiet -of_objects [get_pins -quiet */SE]]
+    if {[llength $scan_enable_nets] > 0} {
+        set_dont_touch $scan_enable_nets
+    }
+    puts "ECO: [llength $scan_enable_nets] scan-enable nets kept as routed"
+    if {$electrical_before > 0} {
+        repair_design
+    }
+    if {$setup_before < $::env(ECO_SETUP_MARGIN_PS)} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence "sizeup,swap,buffer"
+    }
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 }
-puts "ECO: [llength $scan_enable_nets] scan-enable nets kept as routed"
-if {$electrical_before > 0} {
-    repair_design
-}
-if {$setup_before < $::env(ECO_SETUP_MARGIN_PS)} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence "sizeup,swap,buffer"
-}
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 
 # Only new and resized cells move: the rest are locked while they are legalized.
 set unchanged {}
