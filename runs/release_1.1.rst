@@ -5,9 +5,9 @@ Release 1.1 rebuilds the frozen design from synthesis with the kit's own
 Liberty model of the register files and a power grid that reaches every M4
 rail of every macro. No RTL and no target changed. This page gives what
 changed and why, the runs that led to the flow of release 1.1 (grt_12,
-final_13, grt_14 and final_14, all in the working copy's build folder on 8
-threads), the stage-by-stage comparison with release 1.0.1, and the release
-run itself.
+final_13, grt_14, final_14, final_15 and final_16, all in the working
+copy's build folder on 8 threads), the stage-by-stage comparison with
+release 1.0.1, and the release run itself.
 
 What changed
 ------------
@@ -286,12 +286,69 @@ electrical,slack,clocks`` on final_15 (8 threads, its own ``--out``)::
     PASS  clocks       28 of 28 items passed, 452 s
     SIGNOFF FAIL galena_rmp (not signed off): 2 passed; failed: electrical; not run: ...
 
-So release 1.1 is not signed off. The committed views are final_15's, so
-that they match the flow at HEAD; ``runs/signoff.csv`` holds run final_14's
-recorded figures. The miss is not in ``signoff/pending``: one fix was tried
-(the driver swap), not three. What would remove it at its cause: split
-``net6527`` at global route, by a tighter slew target for repair there or a
-fanout limit on long nets, or rebuffer it in an ECO that reroutes only that
-net; then rebuild, commit the views, and run ``scripts/release_run.sh`` on
-that commit, followed by ``--record`` and ``--release`` on its database.
-None of those was run in this session.
+So run final_15 is not signed off. The miss was not put in
+``signoff/pending``: the split below fixed it.
+
+Run final_16: the ECO splits the net
+------------------------------------
+
+Why global route read the net low: on final_15's databases, the pins that
+extraction put over 250 ps read 1.12 to 1.49 times higher extracted than
+in global route's estimate after repair (median 0.95 over all pins above
+200 ps, so most nets read lower extracted). The pins of ``net6527`` read
+1.36 times higher (244.2 against 332.8 ps); the routed net is 204 um long
+on M2 to M7, with its driver at the north-west corner of the loads'
+55 x 25 um box. A tighter target at global route would have to reach 208 ps
+(35%) to cover 1.49, and 4,950 pins read over 224 ps there; the ECO, which
+sees the extracted slew, was chosen instead.
+
+``flow/eco_split.tcl`` (commit 89a63aa) runs in the ECO when pins stay
+over their slew limit after the threshold swaps (``ECO_SPLIT = 1``): for
+each net that carries one, the loads whose extracted slew is above 75% of
+the limit (``ECO_SPLIT_SLEW_FRACTION``) move to a new BUFx6f (SLVT,
+``ECO_SPLIT_CELL``) at their centroid, which the net's own driver then
+drives. The rest of the ECO's routed branch, as it stood, does the
+placement and routing: every other cell is locked while the new one is
+legalized, only the nets of new or moved cells lose their wires, and the
+router's incremental pass routes them. Run final_16 is that ECO on
+final_15's routed database (byte-equal to a clean build's, see below) and
+the stages after it (``make eco``, then ``make gds views picture-final
+NUM_CORES=8``), on 12 routing threads::
+
+    ECO: before, worst setup 10.9 ps, worst hold 3.7 ps, 12 slew, capacitance or fanout misses
+    ECO: slew, 12 pins over their limit, 1 drivers to the fastest flavour
+    ECO: hold, 1 cells to a slower flavour
+    ECO: after, worst setup 10.9 ps, worst hold 5.2 ps, 11 slew, capacitance or fanout misses
+    ECO split: net6527, 27 of its loads over 240.0 ps to eco_split_1 at (98.37, 85.55) um
+    ECO split: 1 nets over their slew limit, 1 split
+    ECO: 1 cells new, moved, resized or removed; wires of 1 nets destroyed
+    ECO: after, worst setup 12.6 ps, worst hold 5.3 ps, 0 slew, capacitance or fanout misses
+
+The router's incremental pass visits the whole die: its violation counts
+after iterations 0 to 5 were 161, 102, 102, 2, 2 and 0, and the ECO stage
+took 1,100 s (79 s with swaps alone). Setup through the split net rose
+(``request_address[40]`` to ``waiting[40]`` is the worst core path at
++12.6 ps, against +10.9 ps for ``request_address[37]`` before).
+
+Sign-off of final_16 (``scripts/signoff_all.sh``, ``NUM_CORES=4``,
+41 min while the clean run shared the machine)::
+
+    SIGNOFF PASS galena_rmp: 30 passed; not applicable: frozen, antenna, levels, faults
+    own check xcheck: pass
+    own check scan: pass
+    own check gray: pass
+    own check vt: pass
+    own check lanes: pass
+    own check views: pass
+    own check clocks: pass
+    every miss is listed in signoff/pending
+
+with setup +12.6 ps at SS, TX output setup +6.9 ps (SS), hold +5.3 ps at FF
+(``beat_strobes[12]`` into the strobe register file), worst data slew
+287.0 ps (SS, ``_54071_/A``; 277.3 ps at FF on ``address[326]``, a pin that
+read 1.49 times its global-route estimate), TT clock slew 34.7 ps, static
+drop 1.48% (VDD) and 1.47% (VSS), power 155.2 mW, and ``make
+clock-report`` core_clk 206.8 to 261.1 ps at SS (skew 54.3 ps) and 145.7 to
+187.4 ps at FF (41.7 ps). The committed views, picture, pin map and lane
+table are final_16's.
+

@@ -44,5 +44,9 @@ grt_14,grt,48,41679,,49265,25.1,0.0,,9.9,0,,,,release_1.1.rst
 route_14,route,48,41679,,49265,9.7,0.0,,3.4,,0,,,release_1.1.rst
 eco_14,eco,48,41679,,49265,9.7,0.0,,5.1,,,,,release_1.1.rst
 final_14,signoff,48,41679,,49265,9.7,0.0,7.1,5.1,,0,,,release_1.1.rst
+cts_15,cts,48,41679,,48423,30.3,0.0,,8.9,,,,,release_1.1.rst
 grt_15,grt,48,41679,,49229,28.2,0.0,,-1.9,0,,,,release_1.1.rst
+route_15,route,48,41679,,49229,10.9,0.0,,3.7,,0,,,release_1.1.rst
 eco_15,eco,48,41679,,49229,10.9,0.0,,5.2,,,,,release_1.1.rst
+eco_16,eco,48,41679,,49230,12.6,0.0,,5.3,,0,,,release_1.1.rst
+final_16,signoff,48,41679,,49230,12.6,0.0,6.9,5.3,,0,,,release_1.1.rst

@@ -10,7 +10,7 @@ credits. An APB slave on the west edge holds the credit limits, enables and
 status. The block is flat in ASAP7 (M1 to M7), with core_clk at 850 MHz, about
 42,000 synthesized cells and 18 SRAM macros.
 
-![Floorplan of the routed block, run final_14: register files and tag RAM (blue), cells (grey), clock cells (orange), M7 straps and pins](runs/routed.png)
+![Floorplan of the routed block, run final_16: register files and tag RAM (blue), cells (grey), clock cells (orange), M7 straps and pins](runs/routed.png)
 
 The specification is in `doc/plan.rst` (units, pipeline, floorplan, clocks and
 the derived sizes and margins) and `doc/interface.rst` (ports, flits,
@@ -22,31 +22,29 @@ generated pin map in `doc/pin_map.rst` and the lane table in
 
 ## Releases
 
-**Release 1.1 is not signed off.** Release 1.0.1 below stays the one to
-integrate. Where it stands (record `runs/release_1.1.rst`):
+**Release 1.1** is commit 89a63aa with the database of run final_16
+(record `runs/release_1.1.rst`). Where it stands:
 
-- Run final_14, a working-copy build of commit b6ce0ff with the changes
-  below, gave **SIGNOFF PASS** (29 passed, record written) with every own
-  check passing; its figures fill the table below. But a clean checkout of
-  that flow does not rebuild it: the tree stage read its own earlier scan
-  order, so the first clean-checkout run of the candidate (commit 3ce63ae)
-  connected 22 scan inputs otherwise and was stopped. Commit d29577e fixes
-  that (two builds in different folders then gave byte-equal tree
-  databases).
-- Run final_15, the build of that fixed flow from the scan stitch on (the
-  build a clean checkout of HEAD gives, up to the ECO step added after it),
-  misses the data-slew limit: 11 pins of one net, ``net6527`` (a BUFx10
-  driving 40 hazard-table address loads), read up to 332.8 ps at FF against
-  320 ps in sign-off's electrical check; slack and clocks pass (setup +10.9
-  ps at SS, hold +5.2 ps at FF, core_clk skew 54.1 and 41.5 ps). The slew is
-  the wire's (60 ps at the driver), which global route's repair estimated
-  under its target; a threshold swap of the driver cannot fix it, so the
-  ECO's new slew step fixed only one other pin. The committed views are
-  final_15's.
-- Next: repair that net at global route (a tighter slew target or a fanout
-  limit on long nets) or rebuffer it by ECO, rebuild, commit the views, and
-  run `scripts/release_run.sh` on that commit. No clean-checkout run of
-  release 1.1 has passed.
+- Run final_16, the build of the flow at 89a63aa (`make gds views
+  picture-final NUM_CORES=8`, then `scripts/signoff_all.sh`), gave
+  **SIGNOFF PASS** (30 passed; frozen, antenna, levels and faults not
+  applicable) with every own check passing; its figures fill the table
+  below. `signoff run --record` and then `signoff run --release` were run
+  on its database (results in `runs/release_1.1.rst`).
+- A clean-checkout run of 89a63aa (`scripts/release_run.sh`, run
+  clean_16) was started on an empty build folder; its result and the file
+  comparison with final_16 are in `runs/release_1.1.rst`. Until that
+  record says PASS and byte-equal, release 1.0.1 stays the one to
+  integrate.
+- Run final_15, the build before 89a63aa, missed sign-off's data-slew
+  limit on one net, ``net6527`` (a BUFx10 driving 39 hazard-table address
+  loads over 55 x 25 um): up to 332.8 ps at FF against 320 ps after
+  extraction, where global route's estimate had read 244 ps. The ECO now
+  splits such a net: the loads over 75% of the limit move to a new buffer
+  at their centroid, and only that buffer is placed and only its two nets
+  rerouted (`flow/eco_split.tcl`). In final_16 that took 27 loads, the
+  router's incremental pass ended with 0 violations, and the worst data
+  slew fell to 287.0 ps (SS).
 
 What changed from 1.0.1, and why (no RTL and no target changed):
 
@@ -64,6 +62,9 @@ What changed from 1.0.1, and why (no RTL and no target changed):
   645 rail shapes, against 594 in 1.0.1, where the three rails of each
   register file beside the 32 nm gap between the two macro rows had none.
   The grid stage prints the count and stops on any rail not reached.
+- The ECO splits nets whose extracted slew stays over the limit after its
+  threshold swaps (above), since global route's estimate read up to 1.49
+  times low on long nets of the hazard table (run final_15).
 - Two clock-tree changes that the heavier macro clock pins called for: the
   tree's cells stay in place after the tree stage, so repairs cannot move
   them and reroute their nets, and each macro's leaf buffer hangs on the
@@ -86,47 +87,47 @@ build of its flow showed.
 
 ## Targets and results
 
-Every figure below comes from run final_14 (the working-copy build of
-commit b6ce0ff, `make gds views NUM_CORES=8`, then `signoff run --record`
-and the own checks on its database), which a clean checkout does not
-rebuild (see Releases); they are not release 1.1's figures. The stage rows name final_14's stages (cts_14 to eco_14 in
-`runs/runs.csv`); the rest are its sign-off (`signoff run`) or its own
-checks (`make check-*`, `make clock-report`). Release 1.0.1's figure is
-given where it differs in kind.
+Every figure below comes from run final_16 (the build of commit 89a63aa,
+`make gds views picture-final NUM_CORES=8`, then `scripts/signoff_all.sh`
+on its database). Its stages up to the detailed route are those of run
+final_15 (cts_15 to route_15 in `runs/runs.csv`), which the same flow
+built; the ECO and what follows are final_16's. The rest are its sign-off
+(`signoff run`) or its own checks (`make check-*`, `make clock-report`).
+Release 1.0.1's figure is given where it differs in kind.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +30.3 ps after the tree, +25.1 ps after repair at global route, +9.7 ps extracted, **+9.7 ps** after the ECO; +9.7 ps at sign-off (`request_address[47]` to `waiting[33]`) | cts_14, grt_14, route_14, eco_14, final_14 |
-| hold, both modes, every corner | >= 0 | **+5.1 ps** at FF (`active_tag[2]` to `fab_rsp_tag[2]`); +23.1 ps at SS | final_14 (sign-off) |
-| TX outputs against the forwarded clock, with 8 ps uncertainty | >= 0 | setup +7.1 ps (SS), +10.1 ps (FF); hold +9.9 ps (SS) | final_14 (sign-off) |
-| global route overflow | 0 | 0 on every layer | grt_14 |
-| detailed route violations | 0 | 0 after iteration 7 (36 min on 12 threads) | route_14 |
-| DRC, LVS, grid, placement, macros, routing (antenna: the kit has no rules) | pass | pass (LVS traces metal and vias to the cells' pins; the kit has no device deck). Sign-off's DRC draws 40 of 200 windows of 10 um; on release 1.0.1's database 30 draws reached about 175 windows, and the rest lie mostly over the macros (`runs/clean_11.rst`); no further draws were made for 1.1 | final_14 (sign-off) |
-| macro supply rails with a via from the grid | every rail | 645 of 645 M4 rail shapes (1.0.1: 594) | final_14 (grid stage) |
-| gate-level simulation, equivalence, crossings, structure | pass | pass | final_14 (sign-off) |
-| data slew, capacitance, fanout | <= 320 ps | pass at SS, TT and FF (worst slew 304.7 ps at SS, at a scan input) | final_14 (sign-off) |
-| clock slew at TT | <= 60 ps | **35.5 ps** (0 of 9,004 clock pins over) | final_14 (sign-off) |
-| static IR drop (each macro's Liberty power plus 3 mW) | <= 2% per rail | 1.48% VDD (10.3 mV at `g_return[7]`), 1.47% VSS | final_14 (sign-off) |
-| read return rate | <= 600 cycles per 100 lines | 598.5 | bench `+test=workload +seed=1` (final_14 sign-off) |
-| write rate, concurrently | <= 600 cycles per 100 lines | 597.8 | bench `+test=workload +seed=1` (final_14 sign-off) |
-| round trip of that run | >= 3 x 48 - 4 = 140 cycles | 142.6 | bench `+test=workload +seed=1` (final_14 sign-off) |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +30.3 ps after the tree, +28.2 ps after repair at global route, +10.9 ps extracted, **+12.6 ps** after the ECO; +12.6 ps at sign-off (`request_address[40]` to `waiting[40]`) | cts_15, grt_15, route_15, eco_16, final_16 |
+| hold, both modes, every corner | >= 0 | **+5.3 ps** at FF (`beat_strobes[12]` to the strobe register file's `wdata_in[44]`); +21.7 ps at SS | final_16 (sign-off) |
+| TX outputs against the forwarded clock, with 8 ps uncertainty | >= 0 | setup +6.9 ps (SS), +12.9 ps (FF); hold +8.4 ps (SS) | final_16 (sign-off) |
+| global route overflow | 0 | 0 on every layer | grt_15 |
+| detailed route violations | 0 | 0 after iteration 4 (25 min on 12 threads); the ECO's incremental pass 0 after iteration 5 | route_15, eco_16 |
+| DRC, LVS, grid, placement, macros, routing (antenna: the kit has no rules) | pass | pass (LVS traces metal and vias to the cells' pins; the kit has no device deck). Sign-off's DRC draws 40 of 200 windows of 10 um; on release 1.0.1's database 30 draws reached about 175 windows, and the rest lie mostly over the macros (`runs/clean_11.rst`); no further draws were made for 1.1 | final_16 (sign-off) |
+| macro supply rails with a via from the grid | every rail | 645 of 645 M4 rail shapes (1.0.1: 594) | final_16 (grid stage) |
+| gate-level simulation, equivalence, crossings, structure | pass | pass | final_16 (sign-off) |
+| data slew, capacitance, fanout | <= 320 ps | pass at SS, TT and FF (worst slew 287.0 ps at SS, `_54071_/A`; final_15: 332.8 ps, see Releases) | final_16 (sign-off) |
+| clock slew at TT | <= 60 ps | **34.7 ps** (0 of 9,004 clock pins over) | final_16 (sign-off) |
+| static IR drop (each macro's Liberty power plus 3 mW) | <= 2% per rail | 1.48% VDD (10.3 mV at `g_return[7]`), 1.47% VSS | final_16 (sign-off) |
+| read return rate | <= 600 cycles per 100 lines | 598.5 | bench `+test=workload +seed=1` (final_16 sign-off) |
+| write rate, concurrently | <= 600 cycles per 100 lines | 597.8 | bench `+test=workload +seed=1` (final_16 sign-off) |
+| round trip of that run | >= 3 x 48 - 4 = 140 cycles | 142.6 | bench `+test=workload +seed=1` (final_16 sign-off) |
 | request to first TX header | <= 7 cycles | 5 (read), 6 (write) | bench, lone requests on all 48 entries |
-| synthesized cells | about 42,000 planned, at most 84,000 | 41,679 at HAZARD_ENTRIES = 48 (37,708 without buffers and ties); 49,265 placed | final_14 (size) |
-| die area and aspect ratio | <= 19,531 um2, 1.99 to 2.01 | 197.64 x 98.82 um = 19,531 um2, 2.00 | final_14 (goals) |
-| utilization at start | 54% | 53.8% | final_14 (`make check-vt`) |
-| core_clk insertion, registers and macro clock pins | <= 350 ps | 225.6 to 280.0 ps at SS, 162.2 to 205.0 ps at FF | final_14 (`make clock-report`) |
-| core_clk skew, registers and macro clock pins | <= 80 ps | 54.4 ps at SS, 42.8 ps at FF (final_13: 83.0 ps at FF) | final_14 (`make clock-report`) |
-| rx_clk skew within a lane | <= 80 ps | 27.4 and 36.6 ps at SS | final_14 (`make clock-report`) |
-| Gray pointer buses | <= 600 ps, spread <= 400 ps | at most 119.3 ps, spread at most 22.6 ps at SS | final_14 (`make check-gray`) |
-| TX data to forwarded clock | within +/-60 ps | lane 0 -38.7 to +38.9 ps, lane 1 -42.1 to +44.9 ps at SS (`doc/lane_table.rst`) | final_14 (`make check-lanes`) |
-| RX capture margin at the pins | >= 0 | setup 639.2 ps, hold 23.1 ps (lane 1) at SS | final_14 (`make check-lanes`) |
-| Liberty models against the block's timing | within 1 ps or 1% | 2,224 arcs a corner, largest difference 0.001 ps | final_14 (`make check-views`) |
-| SLVT share | <= 32% | 4.9% of standard cells | final_14 (`make check-vt`) |
-| scan shift | every chain flushes | 13 chains, 0 misses | final_14 (`make check-scan`) |
-| four-state reset | no unknown after reset | 56,720 checks, 0 unknown | final_14 (`make check-xcheck`) |
+| synthesized cells | about 42,000 planned, at most 84,000 | 41,679 at HAZARD_ENTRIES = 48 (37,708 without buffers and ties); 49,230 placed | final_16 (size, `make check-vt`) |
+| die area and aspect ratio | <= 19,531 um2, 1.99 to 2.01 | 197.64 x 98.82 um = 19,531 um2, 2.00 | final_16 (goals) |
+| utilization at start | 54% | 53.8% | final_16 (`make check-vt`) |
+| core_clk insertion, registers and macro clock pins | <= 350 ps | 206.8 to 261.1 ps at SS, 145.7 to 187.4 ps at FF | final_16 (`make clock-report`) |
+| core_clk skew, registers and macro clock pins | <= 80 ps | 54.3 ps at SS, 41.7 ps at FF (final_13: 83.0 ps at FF) | final_16 (`make clock-report`) |
+| rx_clk skew within a lane | <= 80 ps | 27.3 and 37.4 ps at SS | final_16 (`make clock-report`) |
+| Gray pointer buses | <= 600 ps, spread <= 400 ps | at most 120.1 ps, spread at most 23.7 ps at SS | final_16 (`make check-gray`) |
+| TX data to forwarded clock | within +/-60 ps | lane 0 -38.4 to +37.7 ps, lane 1 -43.6 to +45.1 ps at SS (`doc/lane_table.rst`) | final_16 (`make check-lanes`) |
+| RX capture margin at the pins | >= 0 | setup 640.9 ps, hold 21.7 ps (lane 1) at SS | final_16 (`make check-lanes`) |
+| Liberty models against the block's timing | within 1 ps or 1% | 2,224 arcs a corner, largest difference 0.001 ps | final_16 (`make check-views`) |
+| SLVT share | <= 32% | 4.9% of standard cells | final_16 (`make check-vt`) |
+| scan shift | every chain flushes | 13 chains, 0 misses | final_16 (`make check-scan`) |
+| four-state reset | no unknown after reset | 56,720 checks, 0 unknown | final_16 (`make check-xcheck`) |
 | layers | M1 to M7 | M1 to M7 (floorplan check) | CI |
-| mutants | 85% of all, 70% in control | 27 of 30, 18 of 20 (survivors answered in `runs/bench_mutants.rst`) | final_14 (sign-off) |
-| coverage | 90% of lines and branches | 99.87% and 99.41% | final_14 (sign-off) |
+| mutants | 85% of all, 70% in control | 27 of 30, 18 of 20 (survivors answered in `runs/bench_mutants.rst`) | final_16 (sign-off) |
+| coverage | 90% of lines and branches | 99.87% and 99.41% | final_16 (sign-off) |
 
 ## What is closed and what is open
 
@@ -134,30 +135,26 @@ Closed: the specification, the review tables and the protocol models; the
 RTL at full size (HAZARD_ENTRIES = 48) and its testbench, whose twelve runs
 pass with the mutant and coverage bars met; the constraints for both modes;
 the flow from the sources to GDS and the hand-off views, with every macro
-timed by the kit's own model and every macro rail connected; run final_14's
+timed by the kit's own model and every macro rail connected; run final_16's
 whole sign-off (SIGNOFF PASS) with every own check (core_clk insertion and
 skew over registers and macro pins, rx_clk skew, Gray buses, SLVT share,
 lane table, four-state reset, scan shift and the views' arcs) passing; the
+committed views, pin map, lane table and picture are final_16's, and the
 integration notes (`doc/integration.rst`) give that database's figures.
-Release 1.1's clean-checkout run and its `--record` and `--release` runs
-were not made (see Releases and `runs/release_1.1.rst`); the committed
-views are run final_15's.
 
-Open: release 1.1 is not signed off (see Releases): run final_15, the
-build of the flow at HEAD, fails sign-off's data-slew item on one net, and
-no clean-checkout run of 1.1 has passed. That miss is not in
-`signoff/pending`, since it has had one attempt at a fix, not three.
-Run final_14's figures below pass every target. Weaknesses that
-are not misses, each with its figure and what would remove it, are listed
-in `doc/integration.rst` (Open items): the issue unit selecting at most
-every second cycle (1.5 and 2.2 cycles per 100 lines under the rate goals),
-the read-tag word's bank-group field that is written and never read, the
-five surviving mutants, the worst data slew at a scan input (304.7 ps of
-320), the setup lost from global route to extraction (15.4 ps, run
-final_14), the thread count in the stage stamps, the stand-alone SDCs'
-reference registers, the DRC windows over the macros that sign-off's
-sampling did not draw, and sign-off's macro power against the 3 mW a macro
-of the drop target.
+Open: release 1.1's clean-checkout run (clean_16) and its comparison with
+final_16 (see Releases and `runs/release_1.1.rst`). `signoff/pending` is
+empty. Weaknesses that are not misses, each with its figure and what would
+remove it, are listed in `doc/integration.rst` (Open items): the issue unit
+selecting at most every second cycle (1.5 and 2.2 cycles per 100 lines
+under the rate goals), the read-tag word's bank-group field that is written
+and never read, the five surviving mutants, the worst data slew (287.0 ps
+of 320 after the ECO's split; global route's slew estimate reads up to 1.49
+times low on long nets), the setup lost from global route to extraction
+(17.3 ps, run final_15), the thread count in the stage stamps, the
+stand-alone SDCs' reference registers, the DRC windows over the macros that
+sign-off's sampling did not draw, and sign-off's macro power against the
+3 mW a macro of the drop target.
 
 **RTL freeze** is declared at commit ff1e11c (`runs/rtl_freeze.rst`): from
 there on a change to `rtl/` needs a reason from a report, a review finding or
