@@ -133,7 +133,9 @@ Stage by stage against release 1.0.1
 
 Release 1.0.1's figures are those of run rebuild_11, whose database was
 byte-equal to run clean_11's, timed as it was built (with the edited copy).
-Release 1.1's are those of run final_14. Setup and hold come from each
+Release 1.1's are those of run final_14 and of run final_16, whose
+databases are byte-equal to the clean-checkout run clean_16's from
+placement to the ECO (below). Setup and hold come from each
 stage's own report (``build/flow/reports/<stage>.txt``); the macro figures
 come from ``make macro-report`` on the stage's database: placement
 parasitics after the tree, a fresh global route of the saved database at
@@ -144,79 +146,110 @@ Latencies are the midpoint of early and late arrival with the constraints'
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 24 24 24
 
    * - Stage and figure
      - 1.0.1 (edited copy)
-     - 1.1 (kit's model)
+     - 1.1 (kit's model), run final_14
+     - 1.1, run final_16 (release)
    * - Tree: setup at SS, hold at FF
      - +28.0, +5.0 ps
+     - +30.3, +8.9 ps
      - +30.3, +8.9 ps
    * - Tree: macro clock latency at SS and FF
      - 229.8 to 256.5, 168.3 to 196.8 ps
      - 228.6 to 272.1, 163.8 to 197.6 ps
+     - 228.6 to 272.1, 163.8 to 197.6 ps
    * - Tree: core_clk skew at SS and FF
      - 45.4, 35.4 ps
+     - 45.3, 35.1 ps
      - 45.3, 35.1 ps
    * - Tree: macro clock slew at TT, worst
      - 19.5 ps
      - 34.9 ps
+     - 34.9 ps
    * - Tree: hold into the macros at FF, setup out of them at SS
      - +5.0, +57.2 ps
+     - +8.9, +32.4 ps
      - +8.9, +32.4 ps
    * - Global route: setup at SS, hold at FF (stage report)
      - +23.1 ps, -1.7 ps (1 endpoint)
      - +25.1, +9.9 ps
+     - +28.2, -1.9 ps (2 endpoints)
    * - Global route: macro clock latency at SS and FF (fresh route)
      - 223.4 to 270.2, 161.0 to 205.0 ps
      - 227.8 to 271.1, 161.3 to 193.9 ps
+     - 227.5 to 281.2, 161.0 to 203.1 ps
    * - Global route: core_clk skew at SS and FF (fresh route)
      - 54.0, 51.6 ps
      - 50.4, 37.9 ps
+     - 61.3, 48.1 ps
    * - Global route: macro clock slew at TT (fresh route)
      - 21.2 ps
      - 37.3 ps
+     - 37.1 ps
    * - Global route: hold into the macros at FF, setup out at SS (fresh route)
      - +1.2, +25.5 ps
      - +7.6, +53.5 ps
+     - +1.9, +34.9 ps
    * - Extraction, before the ECO: setup at SS, hold at FF
      - +2.7, +3.9 ps
      - +9.7, +3.4 ps
+     - +10.9, +3.7 ps
    * - ECO: setup at SS, hold at FF
      - +19.2, +5.1 ps (swaps for setup and hold)
      - +9.7, +5.1 ps (7 cells to a slower flavour for hold, none for setup)
+     - +12.6, +5.3 ps (1 cell to a slower flavour for hold, 1 driver to SLVT for slew, one net split)
    * - After the ECO: macro clock latency at SS and FF
      - 207.7 to 259.1, 149.2 to 197.5 ps
      - 230.3 to 280.0, 168.6 to 205.0 ps
+     - 212.0 to 261.1, 148.5 to 187.4 ps
    * - After the ECO: core_clk skew at SS and FF
      - 53.9, 49.7 ps
      - 54.4, 42.8 ps
+     - 54.3, 41.7 ps
    * - After the ECO: macro clock slew at TT
      - 19.5 ps
      - 35.4 ps
+     - 35.5 ps
    * - After the ECO: hold into the macros at FF, setup out at SS
      - +6.4, +50.1 ps
      - +5.9, +45.7 ps
+     - +5.3, +38.7 ps
    * - Sign-off: setup at SS (core), TX output setup at SS and FF
      - +19.2, +4.1, +2.8 ps
      - +9.7, +7.1, +10.1 ps
+     - +12.6, +6.9, +12.9 ps
    * - Sign-off: hold at FF, TX output hold at SS
      - +4.9, +7.8 ps
      - +5.1, +9.9 ps
+     - +5.3, +8.4 ps
    * - Sign-off: clock slew at TT, worst data slew
      - 34.9, 314.3 ps
      - 35.5, 304.7 ps
+     - 34.7, 287.0 ps
    * - Sign-off: static drop, VDD and VSS
      - 1.46%, 1.31%
+     - 1.48%, 1.47%
      - 1.48%, 1.47%
    * - Sign-off: power, of which macros (TT, workload)
      - 133.3, 115.1 mW
      - 155.2, 136.6 mW
+     - 155.2 mW, macros not split out
    * - Placed standard cells
      - 49,076
      - 49,265
+     - 49,230
 
 What moved, and why:
+
+- Final_16 differs from final_14 from the tree's scan order on (the fix of
+  commit d29577e, which reconnected 22 scan inputs): its tree figures are
+  the same, but global route repaired to +28.2 ps setup and left 2 hold
+  endpoints at -1.9 ps (FF), which the detailed route recovered (+3.7 ps
+  extracted) and the ECO's swaps raised to +5.3 ps. The fresh route of its
+  global-route database reads a wider tree (61.3 ps of skew at SS) than the
+  routed one (54.3 ps after the ECO).
 
 - The macro clock pins now load the tree with 25 fF each, so their slew is
   about twice what the edited copy gave (35.4 against 19.5 ps at TT, still
@@ -352,3 +385,15 @@ clock-report`` core_clk 206.8 to 261.1 ps at SS (skew 54.3 ps) and 145.7 to
 187.4 ps at FF (41.7 ps). The committed views, picture, pin map and lane
 table are final_16's.
 
+
+Run clean_16: the clean-checkout run of commit 89a63aa
+------------------------------------------------------
+
+``scripts/release_run.sh 89a63aa`` (a clean clone on an empty build folder,
+``make signoff NUM_CORES=8``, detailed routing on 12 threads) started at
+14:10 UTC on the same machine, while final_16's sign-off ran beside it.
+Its databases were compared with final_16's as they appeared:
+``1_synth.v``, ``3_place.odb``, ``4_2_cts.odb``, ``5_1_grt_repair.odb``,
+``5_2_route.odb`` and ``5_3_eco.odb`` are byte-equal; ``5_2_route.spef``
+differs only in its ``*DATE`` line. Its sign-off had not ended when this
+was written.
