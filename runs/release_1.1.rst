@@ -390,10 +390,55 @@ Run clean_16: the clean-checkout run of commit 89a63aa
 ------------------------------------------------------
 
 ``scripts/release_run.sh 89a63aa`` (a clean clone on an empty build folder,
-``make signoff NUM_CORES=8``, detailed routing on 12 threads) started at
-14:10 UTC on the same machine, while final_16's sign-off ran beside it.
-Its databases were compared with final_16's as they appeared:
-``1_synth.v``, ``3_place.odb``, ``4_2_cts.odb``, ``5_1_grt_repair.odb``,
-``5_2_route.odb`` and ``5_3_eco.odb`` are byte-equal; ``5_2_route.spef``
-differs only in its ``*DATE`` line. Its sign-off had not ended when this
-was written.
+``make signoff NUM_CORES=8``, detailed routing on 12 threads) ran from
+14:10 to 15:58 UTC on the same machine, with final_16's sign-off and the
+record run beside it for most of that time. Its summary
+(``build/release/summary.txt`` of the clone; the whole of it, with each
+check's line, is in ``runs/excerpts/release_1.1.txt``)::
+
+    commit 89a63aa8b9bd4bc1c2b03e4c08a664313c17d18a
+    command make signoff NUM_CORES=8 (detailed routing on its own fixed thread count)
+    start 2026-12-24T14:10:15Z
+    end 2026-12-24T15:57:56Z
+    exit 0
+    verdict SIGNOFF PASS galena_rmp: 30 passed; not applicable: frozen, antenna, levels, faults
+    own check xcheck: pass
+    own check scan: pass
+    own check gray: pass
+    own check vt: pass
+    own check lanes: pass
+    own check views: pass
+    own check clocks: pass
+    every miss is listed in signoff/pending
+
+Stage times of clean_16, in seconds (synthesis 26, floorplan to scan flops
+58, placement 200, scan chains 20, tree 269, global route 326, detailed
+route 1,742, extraction 26, ECO 1,257, TX 171, finishing, extraction,
+hand-off and views 411).
+
+Same database twice: clean_16's ``1_synth.v``, ``3_place.odb``,
+``4_2_cts.odb``, ``5_1_grt_repair.odb``, ``5_2_route.odb``,
+``5_3_eco.odb``, ``6_final.odb``, ``6_final.def``, ``6_final.v``,
+``6_final.png``, abstract and both Liberty models are byte-equal to run
+final_16's (``5_2_route.spef`` differs only in its ``*DATE`` line), and
+the committed views equal clean_16's hand-off views. Its sign-off figures
+line, ``make clock-report`` and lane table printed what final_16's did.
+So the figures of this page, the README and the integration notes that
+name final_16 are release 1.1's.
+
+Record and release runs
+-----------------------
+
+``signoff run signoff/galena_rmp.toml --record -j 4`` on final_16's
+database (the working copy, whose flow, constraints and views are those of
+89a63aa) wrote ``runs/signoff.csv``::
+
+    SIGNOFF PASS galena_rmp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and ``signoff run signoff/galena_rmp.toml --release -j 4`` on the same
+database, after the record::
+
+    SIGNOFF PASS galena_rmp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The two were run on final_16's database rather than on the clone's, to
+run beside the clean run; the two databases are byte-equal (above).

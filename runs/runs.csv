@@ -50,3 +50,4 @@ route_15,route,48,41679,,49229,10.9,0.0,,3.7,,0,,,release_1.1.rst
 eco_15,eco,48,41679,,49229,10.9,0.0,,5.2,,,,,release_1.1.rst
 eco_16,eco,48,41679,,49230,12.6,0.0,,5.3,,0,,,release_1.1.rst
 final_16,signoff,48,41679,,49230,12.6,0.0,6.9,5.3,,0,,,release_1.1.rst
+clean_16,signoff,48,41679,,49230,12.6,0.0,6.9,5.3,,0,,,release_1.1.rst

@@ -22,20 +22,25 @@ generated pin map in `doc/pin_map.rst` and the lane table in
 
 ## Releases
 
-**Release 1.1** is commit 89a63aa with the database of run final_16
-(record `runs/release_1.1.rst`). Where it stands:
+**Release 1.1** is commit 89a63aa with the database of run clean_16,
+signed off from a clean checkout (record `runs/release_1.1.rst`, excerpts
+`runs/excerpts/release_1.1.txt`). It replaces release 1.0.1.
 
-- Run final_16, the build of the flow at 89a63aa (`make gds views
-  picture-final NUM_CORES=8`, then `scripts/signoff_all.sh`), gave
+- Run clean_16 (`scripts/release_run.sh 89a63aa`: a clean clone on an
+  empty build folder, `make signoff NUM_CORES=8`, 1 h 48 min) gave
   **SIGNOFF PASS** (30 passed; frozen, antenna, levels and faults not
-  applicable) with every own check passing; its figures fill the table
-  below. `signoff run --record` and then `signoff run --release` were run
-  on its database (results in `runs/release_1.1.rst`).
-- A clean-checkout run of 89a63aa (`scripts/release_run.sh`, run
-  clean_16) was started on an empty build folder; its result and the file
-  comparison with final_16 are in `runs/release_1.1.rst`. Until that
-  record says PASS and byte-equal, release 1.0.1 stays the one to
-  integrate.
+  applicable) with every own check passing.
+- Its databases from synthesis to the final one, its DEF, netlist,
+  picture, abstract and both Liberty models are byte-equal to those of run
+  final_16, the working-copy build of the same commit, and the committed
+  views equal its hand-off views. The figures below are final_16's; the
+  sign-off figures, clock report and lane table of clean_16 printed the
+  same.
+- `signoff run --record` on final_16's database wrote `runs/signoff.csv`
+  (SIGNOFF PASS, 29 passed; the record check is not applicable while
+  recording), and `signoff run --release` on the same database after it
+  gave **SIGNOFF PASS** (30 passed). They ran on final_16's database, which
+  is byte-equal to clean_16's, so as to run beside the clean run.
 - Run final_15, the build before 89a63aa, missed sign-off's data-slew
   limit on one net, ``net6527`` (a BUFx10 driving 39 hazard-table address
   loads over 55 x 25 um): up to 332.8 ps at FF against 320 ps after
@@ -142,9 +147,8 @@ lane table, four-state reset, scan shift and the views' arcs) passing; the
 committed views, pin map, lane table and picture are final_16's, and the
 integration notes (`doc/integration.rst`) give that database's figures.
 
-Open: release 1.1's clean-checkout run (clean_16) and its comparison with
-final_16 (see Releases and `runs/release_1.1.rst`). `signoff/pending` is
-empty. Weaknesses that are not misses, each with its figure and what would
+Release 1.1 is signed off from a clean checkout (run clean_16, see
+Releases). `signoff/pending` is empty. Weaknesses that are not misses, each with its figure and what would
 remove it, are listed in `doc/integration.rst` (Open items): the issue unit
 selecting at most every second cycle (1.5 and 2.2 cycles per 100 lines
 under the rate goals), the read-tag word's bank-group field that is written
