@@ -270,14 +270,15 @@ The static drop
 ---------------
 
 ``scripts/drop_map.py`` on sign-off's VDD voltage table, before (release
-1.0.1, run rebuild_11's sign-off) and after (run final_14's sign-off), on
+1.0.1, run rebuild_11's sign-off) and after (run final_16's sign-off; run
+final_14's map read the same worst drop), on
 one scale from 0 (black) to 12 mV (white), with the macros outlined:
 
 .. image:: drop_vdd_1.0.1.png
    :alt: Static drop on VDD, release 1.0.1
 
 .. image:: drop_vdd_1.1.png
-   :alt: Static drop on VDD, release 1.1 (run final_14)
+   :alt: Static drop on VDD, release 1.1 (run final_16)
 
 The worst drop moved from the tag RAM (10.2 mV, 1.46%) to ``g_return[7]``
 (10.3 mV, 1.48%), with each register file drawing 7.7 mW in place of 6.4 mW
