@@ -443,3 +443,15 @@ database, after the record::
 
 The two were run on final_16's database rather than on the clone's, to
 run beside the clean run; the two databases are byte-equal (above).
+
+DRC windows
+-----------
+
+Sign-off's drc check draws 40 of the die's 200 windows of 10 um. On run
+final_16's database, ``signoff run --only drc --seed N -j 3`` for N = 1 to
+4 (each with its own ``--out``, side by side) all passed (529 to 577 s,
+24,913 to 27,021 markers in 14 to 17 rules that stock blocks break too,
+which sign-off does not judge). ``scripts/drc_windows.py`` over the
+default run and the four seeds: 115 of 200 windows drawn, 50.6% of the
+die's area; 85 never drawn, 15 wholly and 40 partly over the 18 macros and
+30 clear of them. The lines are in ``runs/excerpts/release_1.1.txt``.

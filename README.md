@@ -107,7 +107,7 @@ Release 1.0.1's figure is given where it differs in kind.
 | TX outputs against the forwarded clock, with 8 ps uncertainty | >= 0 | setup +6.9 ps (SS), +12.9 ps (FF); hold +8.4 ps (SS) | final_16 (sign-off) |
 | global route overflow | 0 | 0 on every layer | grt_15 |
 | detailed route violations | 0 | 0 after iteration 4 (25 min on 12 threads); the ECO's incremental pass 0 after iteration 5 | route_15, eco_16 |
-| DRC, LVS, grid, placement, macros, routing (antenna: the kit has no rules) | pass | pass (LVS traces metal and vias to the cells' pins; the kit has no device deck). Sign-off's DRC draws 40 of 200 windows of 10 um; on release 1.0.1's database 30 draws reached about 175 windows, and the rest lie mostly over the macros (`runs/clean_11.rst`); no further draws were made for 1.1 | final_16 (sign-off) |
+| DRC, LVS, grid, placement, macros, routing (antenna: the kit has no rules) | pass | pass (LVS traces metal and vias to the cells' pins; the kit has no device deck). Sign-off's DRC draws 40 of 200 windows of 10 um; the default draw and seeds 1 to 4 on final_16 passed and drew 115 of them (50.6% of the area), leaving 55 wholly or partly over the macros and 30 clear of them; on release 1.0.1's database 30 draws reached about 175 (`runs/clean_11.rst`) | final_16 (sign-off, `--only drc --seed 1..4`) |
 | macro supply rails with a via from the grid | every rail | 645 of 645 M4 rail shapes (1.0.1: 594) | final_16 (grid stage) |
 | gate-level simulation, equivalence, crossings, structure | pass | pass | final_16 (sign-off) |
 | data slew, capacitance, fanout | <= 320 ps | pass at SS, TT and FF (worst slew 287.0 ps at SS, `_54071_/A`; final_15: 332.8 ps, see Releases) | final_16 (sign-off) |
