@@ -176,7 +176,7 @@ final_9's two misses and gives the release run's stages.
 |---|---|
 | `scripts/ci_test.sh` | the test command: sign-off of the sources, bench and mutants, the Liberty arc-order test, the flow through global placement with its landing checks, the early sign-off run on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan flops and global placement, under `build/flow/` |
-| `make gds views` | scan chains, clock trees (clock gates copied by location, `flow/clock_gates.tcl`; chains then re-stitched in clock order), repair, global route, detailed route (`ROUTE_THREADS`, 12), extraction, the threshold-swap ECO, the forwarded-clock and TX-row step, fill, GDS and the hand-off views |
+| `make gds views` | scan chains, clock trees (clock gates copied by location, `flow/clock_gates.tcl`; chains then re-stitched in clock order), repair, global route, detailed route (`ROUTE_THREADS`, 12), extraction, the ECO (threshold swaps, and a split with an incremental route of any net still over its slew limit), the forwarded-clock and TX-row step, fill, GDS and the hand-off views |
 | `make views` | the hand-off views under `build/flow/handoff/`: GDS, abstract, netlist, parasitics and Liberty at SS and FF, and a stand-alone SDC for each mode |
 | `make views-commit` | copies the abstract and both Liberty models into `views/`, where sign-off compares them with the ones just built |
 | `make test-lib-order` | the Liberty models' fixed arc order (`flow/lib_order.tcl`) on small cases in `tests/cases/`: the same arcs reordered must give the same file, a changed value must not, and an unbalanced group is refused; with the sorting taken out the first case fails |
