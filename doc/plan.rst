@@ -47,9 +47,8 @@ with SE on ``scan_en``), ``rmp_sync``, ``rmp_reset_sync`` and
 flip-flops, and hold, scan, clock tree and repair buffers add about 10,000,
 so about 52,500 are placed. The planned size of the sign-off limits is the
 synthesized count at the largest HAZARD_ENTRIES (48), which the first synthesis
-measured at 41,781 cells. The size ceiling of 84,000 is twice that, because
-synthesis settings alone move the count by half, and the size check allows 1.5
-times the setting.
+measured at 41,781 cells, and the limits set it at 42,000. The size check
+allows 1.5 times the setting, so at most 63,000 synthesized cells pass.
 
 Request pipeline
 ----------------

@@ -2,10 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 42,000 synthesized cells at 48 hazard entries (the first
-# synthesis gave 41,781); the setting is a ceiling at twice that, since
-# synthesis settings alone move the count by half
-cells = 84000
+# planned size, about 42,000 synthesized cells at 48 hazard entries (the first
+# synthesis gave 41,781); sign-off's size check allows 1.5 times this
+cells = 42000
 
 [limits]
 ir_drop_pct = 2

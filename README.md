@@ -117,7 +117,7 @@ Release 1.0.1's figure is given where it differs in kind.
 | write rate, concurrently | <= 600 cycles per 100 lines | 597.8 | bench `+test=workload +seed=1` (final_16 sign-off) |
 | round trip of that run | >= 3 x 48 - 4 = 140 cycles | 142.6 | bench `+test=workload +seed=1` (final_16 sign-off) |
 | request to first TX header | <= 7 cycles | 5 (read), 6 (write) | bench, lone requests on all 48 entries |
-| synthesized cells | about 42,000 planned, at most 84,000 | 41,679 at HAZARD_ENTRIES = 48 (37,708 without buffers and ties); 49,230 placed | final_16 (size, `make check-vt`) |
+| synthesized cells | about 42,000 planned, at most 63,000 | 41,679 at HAZARD_ENTRIES = 48 (37,708 without buffers and ties); 49,230 placed | final_16 (size, `make check-vt`) |
 | die area and aspect ratio | <= 19,531 um2, 1.99 to 2.01 | 197.64 x 98.82 um = 19,531 um2, 2.00 | final_16 (goals) |
 | utilization at start | 54% | 53.8% | final_16 (`make check-vt`) |
 | core_clk insertion, registers and macro clock pins | <= 350 ps | 206.8 to 261.1 ps at SS, 145.7 to 187.4 ps at FF | final_16 (`make clock-report`) |
