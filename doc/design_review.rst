@@ -203,10 +203,17 @@ A second reading of the plan found six more cases, all of which held for it.
        the pointer passes entry 10 while G has none, and entry 10 and its
        chain never issue.
      - serious
-     - One blocked ready entry is marked in rotation. Its group's next credit
-       and, for a read, the last free slot are kept for it, and it wins once
-       eligible.
-     - starvation check of the pipeline model, ``+test=random``
+     - One blocked ready entry is marked, in turn by a mark pointer of its
+       own that only marking moves, whether or not TX could take the entry.
+       Its group's next credit and, for a read, the last free slot are kept
+       for it, and it wins once eligible. A group at a limit of 0 gets no
+       mark, and a mark whose group's limit is set to 0 is dropped.
+     - starvation check of the pipeline model; ``+test=random``: a group at a
+       limit of 1 kept six writes deep under reads of the other groups (fixed,
+       late-refill and random far-side latency), and a group at a limit of 0
+       holding a read and a write, then lowered to 0 while marked, with fewer
+       than HAZARD_ENTRIES later requests of the short group sent before any
+       waiting one
 
 Findings of the models
 ----------------------

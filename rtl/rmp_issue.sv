@@ -5,6 +5,8 @@
 // stage is empty, so the counts it reads are exact without a bypass. One
 // entry that is ready but short of a credit or slot is marked: it reserves
 // its group's credits and the last slot, and wins as soon as it is eligible.
+// The mark has its own rotation pointer, so that it passes every waiting entry
+// in turn whatever else issues.
 `default_nettype none
 
 module rmp_issue #(
@@ -98,6 +100,7 @@ module rmp_issue #(
   logic [N-1:0] resources_ok;
   logic [N-1:0] type_ok;
   logic [N-1:0] eligible;
+  logic [N-1:0] group_open;
   logic [N-1:0] mark_candidates;
   logic mark_eligible;
   logic [N-1:0] request;
@@ -105,6 +108,10 @@ module rmp_issue #(
   // Mark
   logic mark_valid;
   logic mark_fresh;
+  logic mark_drop;
+  logic [N-2:0] last_mark;
+  logic [N-1:0] after_mark;
+  logic [N-1:0] mark_pick;
   logic [N-1:0] mark_onehot;
   logic [2:0] mark_group;
   logic mark_read;
@@ -119,6 +126,7 @@ module rmp_issue #(
   logic [7:0][3:0] credit_count;
   logic [7:0][3:0] credit_next;
   logic [7:0] below_limit;
+  logic [7:0] limit_zero;
 
   // Read-tag port
   logic format_read;
@@ -138,6 +146,13 @@ module rmp_issue #(
     after_last = {last_grant, 1'b0};
     for (int shift = 1; shift < N; shift = shift * 2) begin
       after_last = after_last | (after_last << shift);
+    end
+  end
+
+  always_comb begin
+    after_mark = {last_mark, 1'b0};
+    for (int shift = 1; shift < N; shift = shift * 2) begin
+      after_mark = after_mark | (after_mark << shift);
     end
   end
 
@@ -162,10 +177,14 @@ module rmp_issue #(
     assign credit_ok[i] = group_ok[entry_group[i]] & (~group_marked[entry_group[i]] | mark_onehot[i]);
     assign resources_ok[i] = credit_ok[i] & (entry_write[i] | (mark_onehot[i] ? slot_ok_marked : slot_ok_other));
     assign type_ok[i] = entry_write[i] ? write_ok : read_ok;
+    assign group_open[i] = ~limit_zero[entry_group[i]];
   end
 
   assign eligible = entry_ready & type_ok & resources_ok & {N{issue_on}};
-  assign mark_candidates = entry_ready & type_ok & ~resources_ok & {N{issue_on & ~mark_valid}};
+  // A write still waiting for the TX lanes is marked all the same, or the
+  // rotation would pass it over. A group at a limit of 0 gets no mark, since
+  // the mark would keep every other group's entries from the rotation.
+  assign mark_candidates = entry_ready & ~resources_ok & group_open & {N{issue_on & ~mark_valid}};
   assign mark_eligible = |(eligible & mark_onehot);
   assign request = mark_eligible ? mark_onehot : eligible;
   assign grant = rotate_pick(request, after_last);
@@ -185,26 +204,32 @@ module rmp_issue #(
   end
 
   // Mark register. Its group and opcode are read from the entry in the cycle
-  // after the mark is set, and select pauses for that cycle.
+  // after the mark is set, and select pauses for that cycle. A mark whose
+  // group's limit is lowered to 0 is dropped.
+  assign mark_pick = rotate_pick(mark_candidates, after_mark);
+  assign mark_drop = mark_valid & ~mark_fresh & limit_zero[mark_group];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mark_valid <= 1'b0;
       mark_fresh <= 1'b0;
       mark_onehot <= '0;
+      last_mark <= '0;
     end else if (~link_up) begin
       mark_valid <= 1'b0;
       mark_fresh <= 1'b0;
       mark_onehot <= '0;
     end else if (mark_valid) begin
       mark_fresh <= 1'b0;
-      if (mark_eligible) begin
+      if (mark_eligible | mark_drop) begin
         mark_valid <= 1'b0;
         mark_onehot <= '0;
       end
-    end else begin
-      mark_valid <= |mark_candidates;
-      mark_fresh <= |mark_candidates;
-      mark_onehot <= rotate_pick(mark_candidates, after_last);
+    end else if (|mark_candidates) begin
+      mark_valid <= 1'b1;
+      mark_fresh <= 1'b1;
+      mark_onehot <= mark_pick;
+      last_mark <= mark_pick[N-2:0];
     end
   end
 
@@ -259,9 +284,11 @@ module rmp_issue #(
       if (!rst_n) begin
         credit_count[g] <= '0;
         below_limit[g] <= 1'b0;
+        limit_zero[g] <= 1'b1;
       end else begin
         credit_count[g] <= credit_next[g];
         below_limit[g] <= credit_next[g] < cfg_credit_limit[4*g +: 4];
+        limit_zero[g] <= cfg_credit_limit[4*g +: 4] == 4'd0;
       end
     end
   end

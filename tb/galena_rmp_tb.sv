@@ -228,6 +228,8 @@ module galena_rmp_tb;
     int rsp_beats;
     int slot;
     longint issue_bound;
+    int overtaken;
+    bit excused;
   } request_t;
 
   typedef struct {
@@ -278,6 +280,27 @@ module galena_rmp_tb;
   bit early_beats = 1'b1;
   int starve_group = -1;
   int starve_turn = 0;
+
+  // backlog traffic
+  bit backlog_on = 1'b0;
+  int backlog_group = 3;
+  int backlog_depth = 6;
+  int backlog_writes = 0;
+  int refill_delay = 0;
+  longint recent_sends [$];
+  int backlog_sent = 0;
+  int backlog_bound = 0;
+  logic [7:0] read_groups = 8'hF7;
+  int read_turn = 4;
+  int read_gap = 0;
+  int line_cursor [GROUPS];
+
+  // unsent requests by group, oldest first
+  int unsent [GROUPS][$];
+  bit overtake_watch = 1'b0;
+  bit bound_suspended = 1'b0;
+  int worst_overtakes = 0;
+  longint worst_wait = 0;
 
   // response watch
   bit response_waiting = 1'b0;
@@ -448,8 +471,10 @@ module galena_rmp_tb;
       ghosts[i].delete();
       line_live[i] = 0;
     end
-    for (int g = 0; g < GROUPS; g++)
+    for (int g = 0; g < GROUPS; g++) begin
       group_live[g] = 0;
+      unsent[g].delete();
+    end
     live_count = 0;
     beat_queue.delete();
     response_waiting = 1'b0;
@@ -531,6 +556,8 @@ module galena_rmp_tb;
     requests[id].rsp_beats = 0;
     requests[id].slot = -1;
     requests[id].issue_bound = offer.issue_bound;
+    requests[id].overtaken = 0;
+    requests[id].excused = bound_suspended;
     group = offer.line % GROUPS;
     // The mark moves in rotation, not in age order, so the bound is one of starvation, not of fairness.
     if (group == starve_group && offer.op <= OP_WRITE)
@@ -540,8 +567,10 @@ module galena_rmp_tb;
     group_live[group]++;
     live_count++;
     accepted_count++;
-    if (offer.op == OP_READ || offer.op == OP_WRITE)
+    if (offer.op == OP_READ || offer.op == OP_WRITE) begin
       pending[offer.line].push_back(id);
+      unsent[group].push_back(id);
+    end
     if (offer.op == OP_WRITE)
       beat_queue.push_back(id);
     if (offer.ticket != 0)
@@ -646,6 +675,11 @@ module galena_rmp_tb;
           ghosts[line].push_back(id);
         break;
       end
+    for (int i = 0; i < unsent[line % GROUPS].size(); i++)
+      if (unsent[line % GROUPS][i] == id) begin
+        unsent[line % GROUPS].delete(i);
+        break;
+      end
     if (requests[id].slot >= 0 && slot_owner[requests[id].slot] == id)
       slot_owner[requests[id].slot] = -1;
   endfunction
@@ -684,6 +718,9 @@ module galena_rmp_tb;
       if ($realtime + core_period < directed[0].not_before - 0.001)
         return;
       order = directed.pop_front();
+    end else if (backlog_on) begin
+      if (!backlog_order(order))
+        return;
     end else begin
       if (!generate_on || live_count >= live_limit || !chance(offer_rate))
         return;
@@ -736,6 +773,90 @@ module galena_rmp_tb;
     return 1'b1;
   endfunction
 
+  // next idle line of a group
+  function automatic int free_line(int group);
+    int line;
+    for (int attempt = 0; attempt < LINES / GROUPS; attempt++) begin
+      line = GROUPS * line_cursor[group] + group;
+      line_cursor[group] = (line_cursor[group] + 1) % (LINES / GROUPS);
+      if (line_live[line] == 0 && ghosts[line].size() == 0)
+        return line;
+    end
+    return -1;
+  endfunction
+
+  // The backlog group gets a write whenever fewer than backlog_depth of its
+  // requests count as waiting, which lasts until refill_delay cycles after
+  // the header leaves. Otherwise a read goes to the next group of read_groups,
+  // after three idle cycles.
+  function automatic bit backlog_order(output order_t order);
+    int line;
+    bit write;
+    while (recent_sends.size() > 0 && recent_sends[0] + refill_delay <= cycle)
+      void'(recent_sends.pop_front());
+    write = backlog_writes > 0 && unsent[backlog_group].size() + recent_sends.size() < backlog_depth;
+    if (!write && read_gap > 0) begin
+      read_gap--;
+      return 1'b0;
+    end
+    if (write)
+      line = free_line(backlog_group);
+    else begin
+      for (int step = 0; step < GROUPS && !read_groups[read_turn]; step++)
+        read_turn = (read_turn + 1) % GROUPS;
+      line = free_line(read_turn);
+      read_turn = (read_turn + 1) % GROUPS;
+      read_gap = 3;
+    end
+    if (line < 0)
+      return 1'b0;
+    order.op = write ? OP_WRITE : OP_READ;
+    order.line = line;
+    order.wdata = random_line();
+    order.wstrb = chance(partial_share) ? random_strobes() : '1;
+    order.not_before = 0.0;
+    order.beat_lag = 0;
+    order.beat_gap = 0;
+    order.issue_bound = write ? backlog_bound : 0;
+    order.ticket = 0;
+    if (write)
+      backlog_writes--;
+    return 1'b1;
+  endfunction
+
+  // Every earlier request of the group that is still unsent is overtaken once more.
+  function automatic void count_overtakes(int id, int group);
+    int position;
+    int earlier;
+    position = -1;
+    foreach (unsent[group][i])
+      if (unsent[group][i] == id) begin
+        position = i;
+        break;
+      end
+    if (position < 0)
+      return;
+    for (int i = 0; i < position; i++) begin
+      earlier = unsent[group][i];
+      requests[earlier].overtaken++;
+      if (!overtake_watch || requests[earlier].excused)
+        continue;
+      if (requests[earlier].overtaken > worst_overtakes)
+        worst_overtakes = requests[earlier].overtaken;
+      if (requests[earlier].overtaken == hazard_entries)
+        fail($sformatf("tag %03h of group %0d, accepted at cycle %0d, is still waiting after %0d later requests of its group were sent",
+                       requests[earlier].tag, group, requests[earlier].accepted, hazard_entries));
+    end
+    unsent[group].delete(position);
+    if (overtake_watch && group == backlog_group && requests[id].op == OP_WRITE) begin
+      backlog_sent++;
+      // the cycle its header left the TX pins
+      recent_sends.push_back(cycle - tx_delay - 1);
+      if (cycle - requests[id].accepted > worst_wait)
+        worst_wait = cycle - requests[id].accepted;
+    end
+  endfunction
+
   // ------------------------------------------------------------------
   // far side
   // ------------------------------------------------------------------
@@ -752,7 +873,14 @@ module galena_rmp_tb;
     int group;
     real ready_at;
     bit hold;
+    real credit_at;
+    bit credited;
   } held_t;
+
+  typedef struct {
+    int group;
+    real at;
+  } credit_t;
 
   int far_state = FAR_TRAIN0;
   bit far_rx_aligned = 1'b0;
@@ -775,6 +903,9 @@ module galena_rmp_tb;
   int far_min_latency = 4;
   bit far_hold_all = 1'b0;
   bit far_group_hold [GROUPS];
+  // A group credit may go back up to this many cycles before or after the answer.
+  int far_credit_spread = 0;
+  credit_t far_late_credits [$];
 
   // far receive state
   logic [63:0] tx_words0 [$];
@@ -1034,6 +1165,7 @@ module galena_rmp_tb;
     for (int i = 0; i < LINES; i++)
       far_line_holder[i] = -1;
     far_held.delete();
+    far_late_credits.delete();
     for (int g = 0; g < GROUPS; g++) begin
       far_occupancy[g] = 0;
       far_owed[g] = 0;
@@ -1111,6 +1243,7 @@ module galena_rmp_tb;
     if (requests[id].issue_bound > 0 && cycle - requests[id].accepted > requests[id].issue_bound)
       fail($sformatf("tag %03h of group %0d reached the link %0d cycles after acceptance, over its bound of %0d", requests[id].tag,
                      group, cycle - requests[id].accepted, requests[id].issue_bound));
+    count_overtakes(id, group);
     requests[id].on_link = 1'b1;
     requests[id].link_cycle = cycle;
     if (trace)
@@ -1140,6 +1273,13 @@ module galena_rmp_tb;
     held.group = requests[id].line % GROUPS;
     held.ready_at = far_ready_time(id);
     held.hold = far_hold_all || far_group_hold[held.group];
+    held.credit_at = held.ready_at;
+    held.credited = 1'b0;
+    if (far_credit_spread > 0) begin
+      held.credit_at += real'(pick(-far_credit_spread, far_credit_spread)) * core_period;
+      if (held.credit_at < $realtime)
+        held.credit_at = $realtime;
+    end
     far_held.push_back(held);
     if (write)
       far_write_tags[tag] = 1'b1;
@@ -1235,6 +1375,7 @@ module galena_rmp_tb;
 
   function automatic void far_complete(int index, real at_pins);
     int id;
+    credit_t late;
     id = far_held[index].id;
     if (trace)
       $display("%0d: far side returns tag %03h line %012h, header at the RX pins at %0.3f ns (cycle %0.1f)", cycle, requests[id].tag,
@@ -1242,8 +1383,14 @@ module galena_rmp_tb;
     requests[id].returned = 1'b1;
     requests[id].return_time = at_pins;
     far_line_holder[far_held[index].line] = -1;
-    far_occupancy[far_held[index].group]--;
-    far_owed[far_held[index].group]++;
+    if (!far_held[index].credited && far_held[index].credit_at > far_held[index].ready_at) begin
+      late.group = far_held[index].group;
+      late.at = far_held[index].credit_at;
+      far_late_credits.push_back(late);
+    end else if (!far_held[index].credited) begin
+      far_occupancy[far_held[index].group]--;
+      far_owed[far_held[index].group]++;
+    end
     if (far_held[index].write) begin
       far_write_tags[far_held[index].tag] = 1'b0;
       if (far_completion_credits > 0)
@@ -1297,6 +1444,19 @@ module galena_rmp_tb;
     remove.rsort();
     foreach (remove[i])
       far_held.delete(remove[i]);
+    foreach (far_held[i])
+      if (!far_held[i].credited && far_held[i].credit_at < far_held[i].ready_at && at_pins >= far_held[i].credit_at && !far_held[i].hold
+          && !far_line_hold[far_held[i].line]) begin
+        far_held[i].credited = 1'b1;
+        far_occupancy[far_held[i].group]--;
+        far_owed[far_held[i].group]++;
+      end
+    for (int i = far_late_credits.size() - 1; i >= 0; i--)
+      if (at_pins >= far_late_credits[i].at) begin
+        far_occupancy[far_late_credits[i].group]--;
+        far_owed[far_late_credits[i].group]++;
+        far_late_credits.delete(i);
+      end
     for (int g = 0; g < GROUPS; g++) begin
       count = far_owed[g] > 3 ? 3 : far_owed[g];
       flit[26+2*g +: 2] = 2'(count);
@@ -1747,7 +1907,8 @@ module galena_rmp_tb;
       if (requests[beat_queue[i]].beat_due > cycle)
         requests[beat_queue[i]].beat_due = cycle;
     limit = cycle + 6000;
-    while (live_count > 0 || offer_live || directed.size() > 0 || far_held.size() > 0 || far_owed.sum() > 0) begin
+    while (live_count > 0 || offer_live || directed.size() > 0 || far_held.size() > 0 || far_owed.sum() > 0
+           || far_late_credits.size() > 0) begin
       @(posedge core_clk);
       if (cycle > limit) begin
         fail($sformatf("%s: %0d requests still live, %0d held by the far side", what, live_count, far_held.size()));
@@ -2155,7 +2316,158 @@ module galena_rmp_tb;
     core_cycles(300);
     set_limits(CREDIT_LIMIT_RESET);
     core_cycles(300);
+    drain("limit of zero");
+
+    // marked entries of a one-credit group under load
+    cycle_limit = cycle + 60000;
+    backlog_one_credit();
+    backlog_closed_group();
     finish_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // marked entries
+  // ------------------------------------------------------------------
+
+  // At a limit of 1 the group credit goes round once per send: TX flight, the
+  // far side's latency and credit spread, an HDR that may wait behind one read
+  // line, the RX release and select to the TX pins.
+  function automatic int credit_turn();
+    return far_latency_max + far_credit_spread + tx_delay + 1 + RELEASE_CYCLES + 7
+           + int'($ceil(real'(rx_delay0 + 5) * rx_period0 / core_period));
+  endfunction
+
+  task automatic start_backlog(input logic [7:0] groups, input int writes, input bit timed);
+    generate_on = 1'b0;
+    reserved_share = 0;
+    partial_share = 30;
+    ready_share = 100;
+    read_groups = groups;
+    read_turn = 4;
+    read_gap = 0;
+    backlog_writes = writes;
+    recent_sends.delete();
+    backlog_sent = 0;
+    // A waiting write goes after at most backlog_depth - 1 earlier writes and
+    // fewer than HAZARD_ENTRIES later ones, each one credit turn apart.
+    backlog_bound = timed ? (hazard_entries + backlog_depth) * credit_turn() : 0;
+    worst_overtakes = 0;
+    worst_wait = 0;
+    overtake_watch = 1'b1;
+    backlog_on = 1'b1;
+  endtask
+
+  task automatic wait_backlog(input int sent, input string what);
+    longint limit;
+    limit = cycle + longint'((sent - backlog_sent + hazard_entries) * credit_turn());
+    while (backlog_sent < sent && cycle < limit)
+      @(posedge core_clk);
+    if (backlog_sent < sent)
+      fail($sformatf("%s: only %0d of %0d writes of group %0d were sent", what, backlog_sent, sent, backlog_group));
+  endtask
+
+  task automatic finish_backlog(input string what, input int writes);
+    wait_backlog(writes, what);
+    backlog_on = 1'b0;
+    drain(what);
+    overtake_watch = 1'b0;
+    $display("%s: %0d writes of group %0d, worst %0d overtakes, worst wait %0d cycles, turn %0d", what, backlog_sent, backlog_group,
+             worst_overtakes, worst_wait, credit_turn());
+  endtask
+
+  task automatic backlog_one_credit();
+    set_limits(32'hFFFF_1FFF);
+    set_latency(23, 23);
+    start_backlog(8'hF7, 300, 1'b1);
+    finish_backlog("one credit, fixed latency", 300);
+
+    // The fabric counts a write as waiting until 16 cycles after its header
+    // leaves, so each new write comes later in the credit turn.
+    refill_delay = 16;
+    start_backlog(8'hF7, 200, 1'b1);
+    finish_backlog("one credit, late refill", 200);
+    refill_delay = 0;
+
+    // credits before, with or after the answer
+    set_latency(6, 30);
+    far_credit_spread = 10;
+    start_backlog(8'hF7, 120, 1'b1);
+    finish_backlog("one credit, random latency", 120);
+    far_credit_spread = 0;
+  endtask
+
+  // The overtake bound holds only while the backlog group alone is short of
+  // credits, since a mark elsewhere leaves it unguarded. Requests that wait
+  // through such a spell are left out of the bound.
+  function automatic void suspend_bound(bit suspend);
+    bound_suspended = suspend;
+    for (int g = 0; g < GROUPS; g++)
+      foreach (unsent[g][i])
+        requests[unsent[g][i]].excused = 1'b1;
+  endfunction
+
+  // The fabric holds every response until all return slots are in use, so a
+  // mark left on a read that cannot issue would keep the last slot empty.
+  task automatic fill_slots(input string what);
+    longint limit;
+    suspend_bound(1'b1);
+    ready_share = 0;
+    limit = cycle + 3000;
+    while (slots_owned() < SLOTS && cycle < limit)
+      @(posedge core_clk);
+    if (slots_owned() < SLOTS)
+      fail($sformatf("%s: only %0d return slots came into use with the fabric holding every response", what, slots_owned()));
+    ready_share = 100;
+    // reads short of slots until the first responses are taken
+    core_cycles(40);
+    suspend_bound(1'b0);
+  endtask
+
+  task automatic backlog_closed_group();
+    int read;
+    int write;
+    set_latency(23, 23);
+    set_limits(32'hFF0F_1FFF);
+    refill_delay = 16;
+    start_backlog(8'hD7, 240, 1'b0);
+
+    // group 5 closed with a read waiting, then a write as well
+    send(make_order(OP_READ, free_line(5)), read);
+    wait_backlog(40, "group 5 closed");
+    fill_slots("group 5 closed with a read waiting");
+    send(make_order(OP_WRITE, free_line(5)), write);
+    wait_backlog(80, "group 5 closed");
+    if (requests[read].on_link || requests[write].on_link)
+      fail("a request of group 5 was sent while its limit was 0");
+    set_limits(32'hFFFF_1FFF);
+    wait_until_sent(read, 400, "group 5 read after its limit was raised");
+    wait_until_sent(write, 400, "group 5 write after its limit was raised");
+
+    // One credit that the far side keeps, so the next read waits for it.
+    far_group_hold[5] = 1'b1;
+    set_limits(32'hFF1F_1FFF);
+    send(make_order(OP_WRITE, free_line(5)), write);
+    wait_until_sent(write, 400, "group 5 write at one credit");
+    suspend_bound(1'b1);
+    send(make_order(OP_READ, free_line(5)), read);
+    // long enough for the mark to come round to the read
+    core_cycles(2 * backlog_depth * credit_turn());
+
+    // closed again while the read waits
+    set_limits(32'hFF0F_1FFF);
+    core_cycles(4);
+    suspend_bound(1'b0);
+    far_group_hold[5] = 1'b0;
+    far_release_one(5);
+    wait_backlog(120, "group 5 closed again");
+    fill_slots("group 5 closed again with a read waiting");
+    wait_backlog(160, "group 5 closed again");
+    if (requests[read].on_link)
+      fail("the group 5 read was sent while its limit was 0");
+    set_limits(32'hFF1F_1FFF);
+    wait_until_sent(read, 400, "group 5 read after its limit was raised again");
+    finish_backlog("a closed group beside a one-credit group", 240);
+    refill_delay = 0;
   endtask
 
   // ------------------------------------------------------------------
