@@ -148,7 +148,7 @@ lines, so bit 0 of the line address is bit 6 of a byte address.
        data channel
    * - others
      - reserved: accepted, not sent on the link, answered with one error
-       response
+       response. It holds a hazard entry until that response is on the bus.
 
 Tags are the fabric's own. The port does not check them, so the fabric must
 not reuse a tag before its response has arrived.
@@ -157,8 +157,12 @@ not reuse a tag before its response has arrived.
 refills its configuration after a core reset, and while it lacks a hazard
 entry number that is free for the next cycle. A
 write whose beats are missing at a link reset holds its entry until they have
-been taken, so a fabric that holds back write data also holds the link down. It may also be low for one cycle after a
-request for internal pipelining. A request whose header is on the bus when
+been taken, so a fabric that holds back write data also holds the link down.
+A fabric that holds responses also holds the link down: the link comes up only
+once the write-done and read responses due when the link reset started have
+been taken and every error response of the link reset has been offered.
+``fab_req_ready`` may also be low for one cycle after a request for internal
+pipelining. A request whose header is on the bus when
 ready is low simply waits.
 
 Write data
@@ -245,20 +249,30 @@ The cases in which requests meet on one line or one resource are:
    * - A write whose data beats lag its header
      - The write and every later request to its line wait. Other lines go on.
    * - Several entries issuable in one cycle
-     - One is selected, round-robin from the entry after the last one
-       selected, at most every second cycle (three in six cycles against the
-       two that the rate needs). An entry that
-       is ready but lacks a credit or a return slot is marked in rotation.
-       While it is marked, no other entry may take a credit of its bank group
-       and, for a read, no other read may take the last free return slot.
-       It issues as soon as those are there.
+     - An entry is issuable when it is ready, its bank group has a credit, a
+       read has a free return slot, and TX can take it. A write waits while an
+       earlier write's WHDR and DATA flits are being sent, and one cycle more
+       while reads wait to send their RHDR. A read waits while the TX read
+       queue is full. One issuable entry is selected, round-robin from the
+       entry after the last one selected, at most every second cycle (three in
+       six cycles against the two that the rate needs).
+
+       An entry that is ready but lacks a credit or a return slot is marked,
+       in turn from the entry after the last one marked. While it is marked,
+       no other entry may take a credit of its bank group and, for a read, no
+       other read may take the last free return slot. It issues as soon as
+       those are there. No entry of a group whose limit is 0 is marked, and a
+       mark is dropped when its group's limit is set to 0. While one bank
+       group alone is short and its limit is 1, fewer than HAZARD_ENTRIES later
+       requests of that group are sent before a waiting entry of it.
    * - A read issue and a return header lookup in the same cycle on the
        one-port read-tag memory
      - The lookup wins, and the read waits a cycle.
    * - A release, a write completion and a read return in one RX flit
      - All are taken in the same cycle. RX never stalls.
    * - Return slots all in use
-     - Reads wait. Writes go on.
+     - Reads wait. Writes go on, except those of the bank group of a read
+       that is marked for a slot.
    * - Write-buffer lines
      - The line of a write is its hazard entry number, so a line is free
        whenever its entry is. Lines 48 to 63 are unused at 48 entries.
@@ -469,17 +483,20 @@ Each field of a header is checked on its own, and any failure below, once
 the link is up, is a link error and starts a link reset:
 
 * a header-position flit with an unknown kind, or an ALIGN word with aligned
-  0 in header position on either lane (the far side restarted). An ALIGN with
-  aligned 1 in header position is ignored, since the far side sends those
-  until it has seen ours, and some arrive after the link is up;
+  0 in header position on either lane (the far side restarted). An ALIGN flit
+  with aligned 1 on both lanes in header position is ignored, since the far
+  side sends those until it has seen ours, and some arrive after the link is
+  up. An ALIGN word on one lane only is a link error;
 * a read return for a free return slot, or for a slot whose return header has
   already arrived;
 * a write completion for an entry that is not a sent write;
 * a credit return for a group with no credit in use;
-* a write completion with no completion credit out;
+* a write completion with no completion credit out. The write it names, if
+  it was sent, still gets write done;
 * a line whose fourth data flit is followed by an ALIGN word. The read is not
   delivered and gets its error response with the rest;
-* a lane FIFO overflow, which also sets that lane's error bit.
+* a lane FIFO overflow, for example in the other lane when one lane clock
+  stops while the link is up, which also sets that lane's error bit.
 
 Writing 1 to CTRL.LINK_RESET also starts a link reset.
 
@@ -520,13 +537,15 @@ including the one that follows a core reset, adds one to LINK_RESETS, and a
 lane reset held for a long time counts once. A restart of training is a new
 link reset and is counted in the same way, whether it comes from the aligned
 phase because the lanes stopped matching, or from the quiet or search phase,
-for example on a write to CTRL.LINK_RESET.
+for example on a write to CTRL.LINK_RESET. A write to CTRL.LINK_RESET while a
+lane reset is held has no effect and is not counted.
 
 From the start of the quiet phase until the link is up, no request is sent.
-Every request that holds a hazard entry, sent or not, gets exactly one error
-response, as do reads whose data has arrived but whose response has not yet
-begun on the fabric. A read whose response has begun, whose line was already
-confirmed by its check flit, is completed with its data.
+Every request that holds a hazard entry, sent or not, gets exactly one
+response. A read whose line was confirmed by its check flit before the link
+reset started gets either its data or an error response, and one whose
+response has begun always gets its data. A read whose line was not confirmed
+gets an error response, as does every other request.
 A write whose beats are still missing keeps its place in the data order: its
 remaining beats are taken and discarded, and only then is its error response
 sent and its entry freed. Every entry that was in use when the link reset started, every return slot,
@@ -553,6 +572,7 @@ unknown address (including one with ``apb_paddr[1:0]`` not zero), a write to a
 read-only register, and any access while the core is in reset. The APB side
 learns that the core has left reset through a reset synchronizer, so accesses
 end with PSLVERR until up to 8 pclk cycles after ``core_rst_n`` rises. Reads with PSLVERR return zero.
+A write that ends with PSLVERR changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -619,7 +639,8 @@ domain, each with a valid bit that its own reset clears.
        ``fab_req_ready``, ``fab_wdata_ready`` and ``fab_rsp_valid`` are low,
        TX sends the ALIGN reset word, and APB accesses end with PSLVERR. After
        release the core refills its configuration from the APB side, with
-       ``fab_req_ready`` low, and then starts a link reset.
+       ``fab_req_ready`` low, while the link reset that follows the core reset
+       runs.
    * - rx_rst_n0, rx_rst_n1
      - Either one holds both lanes' write sides and the aligner in reset, and
        starts a link reset that lasts at least until it is released. The
