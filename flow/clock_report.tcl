@@ -83,12 +83,33 @@ foreach {clock check_insertion} {core_clk 1 rx_clk0 0 rx_clk1 0 pclk 0} {
 }
 close $dump
 
+# core_clk at the outputs of the hand-placed trunk, centre and tap buffers
+set levels {}
+foreach pattern {clock_root_core_clk clock_centre* clock_??_delay* clock_?? clock_??_gates} {
+    set values {}
+    foreach inst [get_cells -quiet $pattern] {
+        set value [latency [get_pins [get_full_name $inst]/Y]]
+        if {$value ne ""} {
+            lappend values $value
+        }
+    }
+    if {[llength $values]} {
+        set values [lsort -real $values]
+        lappend levels [format "%-22s %3d %9.1f %9.1f" $pattern [llength $values] [lindex $values 0] [lindex $values end]]
+    }
+}
+
 set report [open $::env(CLOCK_REPORT_DIR)/clock_$corner.txt w]
 foreach channel [list stdout $report] {
     puts $channel "Clock latency at $corner, [file tail $checkpoint] (ps, midway between early and late arrival)"
     puts $channel [format "%-9s %6s %9s %9s %9s  %-24s %s" clock sinks min max skew verdict "earliest / latest pin"]
     foreach row $rows {
         puts $channel $row
+    }
+    puts $channel "core_clk tree buffers (output latency, ps)"
+    puts $channel [format "%-22s %3s %9s %9s" buffers count min max]
+    foreach level $levels {
+        puts $channel $level
     }
 }
 close $report
