@@ -141,21 +141,31 @@ cycle.
    flits must follow its WHDR on consecutive cycles.
 #. An entry is eligible when it is ready, ``CTRL.ISSUE_EN`` is set, the link is
    up and its group count is below its limit. A read also needs a free return
-   slot and a cycle in which the aligner is not loading a return header,
-   because that header's lookup takes the one port of the read-tag macro at
-   the edge at which the read would write it. One entry issues per
+   slot, room in the TX read queue and a cycle in which the aligner is not
+   loading a return header, because that header's lookup takes the one port of
+   the read-tag macro at the edge at which the read would write it. A write
+   needs the TX lanes free of an earlier write's WHDR and four DATA flits, and
+   one cycle more while reads wait to send their RHDR. One entry issues per
    cycle, round-robin by entry number from the entry after the last winner.
-#. The mark register holds at most one entry. When it is empty, the first
-   ready entry at or after the round-robin pointer that lacks only a credit or
-   a slot is marked. While it is marked, no other entry of its group is
-   eligible, and if it is a read, no other read may take the last free slot.
-   It wins as soon as it is eligible, and the mark then moves on.
+#. The mark register holds at most one entry and has a rotation pointer of its
+   own, which moves only when an entry is marked. When the mark is empty, the
+   first ready entry after the last one marked that lacks a credit or a slot is
+   marked, whether or not TX could take it, unless its group's limit is 0.
+   While it is marked, no other entry of its group is eligible, and if it is a
+   read, no other read may take the last free slot. It wins as soon as it is
+   eligible, and the mark then moves on. A mark whose group's limit is set to
+   0 is dropped.
 
 For example, group G has a limit of one credit, entries 10 and 20 are ready in
-G, and the pointer is at 16. Entry 20 is marked and issues with the next
+G, and the mark pointer is at 16. Entry 20 is marked and issues with the next
 credit. The mark moves on to entry 10, so G's following credit goes to entry 10
-even if entry 20 has been refilled by then. A plain round-robin pointer would
-keep passing entry 10 whenever G had no credit, and starve it.
+even if entry 20 has been refilled by then. The mark must not follow the issue
+pointer, which every issue of every group moves: with reads of other groups
+issuing between G's credits, the mark would keep landing on the same few
+entries of G and pass entry 10 over for as long as the fabric keeps G's other
+entries filled. With its own pointer the mark reaches each waiting entry of G
+in turn, so while G alone is short at a limit of 1, fewer than HAZARD_ENTRIES
+later requests of G are sent before any waiting entry of G (``+test=random``).
 
 Memories
 --------
@@ -181,22 +191,28 @@ the constraints derate them by 10% (0.218 ns read becomes 0.24 ns), and every
 figure resting on them is an estimate. Each macro input needs 50 ps of hold at
 each corner.
 
+The read return buffer takes both beats of a read from the return macros'
+outputs after the read cycle, so each of them must hold its read data until
+its next read, also while its write port writes. The beats may be taken any
+number of cycles later under back-pressure, and a memory that does not hold
+its output would return wrong read data without any error.
+
 Releases 1.0 and 1.0.1 timed the 17 register files with an edited copy of the
 kit's fakeregfile_64x64 model instead, kept in the repository until release
 1.1. It had the kit's pins and its 50 ps setup and hold, but lighter pins and
 a load-dependent read delay:
 
-======================  ===================  ===========================
-Item                    Kit's model          Edited copy (1.0, 1.0.1)
-======================  ===================  ===========================
-rclk, wclk capacitance  25 fF                4 fF
-other input pins        5 fF                 1.2 fF
-rdata_out delay         0.218 ns at any load 0.218 to 0.276 ns with load
-rdata_out max load      0.5 pF               0.1 pF
-min_period              0.157 ns             0.400 ns, pulse widths added
-clock pin energy        1.345 (both clocks)  0.900 (rclk), 1.100 (wclk)
-area                    229.324 um²          234.080 um²
-======================  ===================  ===========================
+======================  ====================  ===========================
+Item                    Kit's model           Edited copy (1.0, 1.0.1)
+======================  ====================  ===========================
+rclk, wclk capacitance  25 fF                 4 fF
+other input pins        5 fF                  1.2 fF
+rdata_out delay         0.218 ns at any load  0.218 to 0.276 ns with load
+rdata_out max load      0.5 pF                0.1 pF
+min_period              0.157 ns              0.400 ns, pulse widths added
+clock pin energy        1.345 (both clocks)   0.900 (rclk), 1.100 (wclk)
+area                    229.324 um²           234.080 um²
+======================  ====================  ===========================
 
 So the figures of those two releases that touch a register file (its clock
 pins' load on the tree, the fanout of write data and addresses, hold at its
@@ -279,25 +295,27 @@ reset are specified in the interface page.
 Floorplan
 ---------
 
-The die is 212.76 x 106.38 um, exactly 2:1, and the core is inset 2.16 um on
-every side for the pins, which leaves 208.44 x 102.06 um (3,860 sites by 378
-rows). Coordinates are in um from the south-west corner of the die.
+The die is 197.64 x 98.82 um, exactly 2:1, and the core is inset 2.16 um on
+every side for the pins, which leaves 193.32 x 94.50 um (3,580 sites by 350
+rows). Coordinates are in um from the south-west corner of the die, and the
+figures below are those of run final_17, since the macro script sizes the
+centre column from each synthesized netlist.
 
 =============  ==================  =============  ===============================================
 Region         x                   y              Contents
 =============  ==================  =============  ===============================================
-west half      2.16-71.39          28.08-84.11    pairs 0/4 and 2/6, three channels, APB block at
+west half      2.16-67.93          25.92-81.95    pairs 0/4 and 2/6, three channels, APB block at
                                                   the west edge
-centre column  71.39-141.37        2.16-104.22    request input register and hazard table under
+centre column  67.93-129.71        2.16-96.66     request input register and hazard table under
                                                   the request pins, issue logic, strobe and
                                                   read-tag macros, then aligner, decoder and
                                                   header path at the south end
-east half      141.37-210.60       28.08-84.11    pairs 3/7 and 1/5, three channels
-north strip    both halves         84.11-104.22   fabric input and response registers, each
+east half      129.71-195.48       25.92-81.95    pairs 3/7 and 1/5
+north strip    both halves         81.95-96.66    fabric input and response registers, each
                                                   64-bit slice over its pair
-south strip    both halves         2.16-28.08     at each lane centre the RX capture registers
-                                                  and FIFO, the TX output rows and that lane's
-                                                  half of the TX flit register
+south strip    both halves         2.16-25.92     RX capture registers and FIFOs, the TX output
+                                                  rows and the TX flit register under each lane's
+                                                  pins
 =============  ==================  =============  ===============================================
 
 A column is the write-data macro of word k standing on the read-return macro
@@ -305,60 +323,87 @@ of the same word, 56 um high. Fabric bits 63:0 carry word 0 in one beat and
 word 4 in the other, so columns k and k+4 stand back to back under one fabric
 slice. Both macro types have all their pins on one vertical M4 edge (west in
 R0), so they stand upright. The west column of a pair is R0 and the east
-column MY, and each pin edge faces a channel. The outer pairs hold words 0/4
-and 1/5 and the inner pairs 2/6 and 3/7, so the two words of every DATA flit
-come from mirror-image columns and both lanes see the same wire lengths.
+column MY, and each pin edge faces a channel or the centre column. The outer
+pairs hold words 0/4 and 1/5 and the inner pairs 2/6 and 3/7, so the two
+words of every DATA flit come from mirror-image columns.
 
 =========================  ==============  ==================================================
 Macros                     x               Notes
 =========================  ==============  ==================================================
-columns 0 (R0), 4 (MY)     14.09-30.81     channels of 11.93 um on both sides of each pair,
-columns 2 (R0), 6 (MY)     42.74-59.46     with a 2 um halo on each pin edge
-columns 3 (R0), 7 (MY)     153.30-170.02
-columns 1 (R0), 5 (MY)     181.95-198.67
-strobe macro (R0)          99.07-107.43    foot of the macro band, pins facing the issue logic
-read-tag macro (R0)        99.07-113.70    on top of the strobe macro, pins likewise
+columns 0 (R0), 4 (MY)     12.96-29.68     channels of 10.77 um between the west edge, the
+columns 2 (R0), 6 (MY)     40.45-57.17     two pairs and the centre column
+columns 3 (R0), 7 (MY)     129.71-146.43   against the centre column, whose cells serve
+                                           column 3's pin edge
+columns 1 (R0), 5 (MY)     157.19-173.91   10.77 um east of pair 3/7, with 21.57 um to the
+                                           east edge
+strobe macro (R0)          91.53-99.89     foot of the macro field, pins facing the issue
+                                           logic
+read-tag macro (R0)        91.53-106.16    on top of the strobe macro, pins likewise
 =========================  ==============  ==================================================
 
-The macro script finds the macros by master and instance name, computes the
-centre column and the channels from the synthesized netlist, snaps the macros
-to the site grid and stops with an error if a channel comes out under 10 um.
-Each column edge carries about 160 macro inputs, whose hold buffers go into
-the channel in front of it.
+The macro script finds the macros by master and instance name. It sizes the
+centre column from the registers of the hazard table and issue units and the
+gates in their fan-in cones at the start utilization (2,832 um2 in run
+final_17, which gives 61.78 um), splits the rest into the two halves, snaps
+the macros to the site grid and stops with an error if a channel comes out
+under 10 um. The field's foot lies at 60% of the rows that the 56 um field
+leaves free (the south share), snapped to 2.16 um, which puts it at y = 25.92,
+because the south strip holds the RX FIFOs, the TX rows and the decoder. Each
+column edge carries about 160 macro inputs, whose hold buffers go into the
+channel in front of it.
 
 =====  ======================================================  ===========================================
 Edge   Pins                                                    Placement
 =====  ======================================================  ===========================================
-north  slice k of ``fab_wdata_data`` and ``fab_rsp_data``      over pair k/k+4 from the middle of one
-       (bits 64k+63:64k) and its eight ``fab_wdata_strb``      channel to the middle of the next, 136
-       bits, interleaved byte by byte                          pins, M5
-north  ``fab_req_*``, the data and response handshakes,        over the centre column, 85 pins, M5
-       ``fab_rsp_tag``, ``fab_rsp_kind``, ``fab_rsp_last``
-south  for lane n, ``tx_fclk<n>``, ``rx_clk<n>`` and           131 pins a lane on M5 at 0.192 um, about
-       ``rx_rst_n<n>`` at the lane centre (x = 53.19 and       25 um wide
-       159.57), TX and RX data interleaved around them
-west   ``core_clk`` and ``core_rst_n`` at mid-height,          113 pins on M4
-       ``pclk``, ``presetn`` and APB below, scan above
+north  slice k of ``fab_wdata_data`` and ``fab_rsp_data``      over pair k/k+4, 136 pins a slice, M5:
+       (bits 64k+63:64k) and its eight ``fab_wdata_strb``      slice 0 from x = 7.7 to 34.8, 2 from 35.1
+       bits, interleaved byte by byte                          to 62.3, 3 from 124.4 to 151.5 and 1 from
+                                                               151.9 to 179.0
+north  ``fab_req_*``, the data and response handshakes,        over the centre column (``fab_req_*`` from
+       ``fab_rsp_tag``, ``fab_rsp_kind``, ``fab_rsp_last``     x = 62.9 to 110.2), 85 pins, M5
+south  for lane n, ``tx_fclk<n>``, ``rx_clk<n>`` and           131 pins a lane on M5 at a 0.6 um pitch,
+       ``rx_rst_n<n>`` near the lane centre (``rx_clk0`` at    lane 0 from x = 10.2 to 88.6 and lane 1
+       x = 49.40, ``tx_fclk0`` at 50.03, ``rx_clk1`` at        from 109.0 to 187.5
+       148.24, ``tx_fclk1`` at 148.81), TX and RX data
+       interleaved around them
+west   ``core_clk`` (y = 50.41) and ``core_rst_n`` at          113 pins on M4
+       mid-height, ``pclk``, ``presetn`` and APB below,
+       scan above
 east   none
 =====  ======================================================  ===========================================
+
+The generated pin map gives every pin group's position in the final layout.
 
 Clock tree
 ----------
 
-The core_clk pin is at the west edge at mid-height. A trunk on M6 and M7 runs
-to the centre of the die and feeds an H-tree that splits into the four
-quadrants and then into sixteen taps, and leaf trees hang below the taps. The
-budget at SS is 80 ps of trunk, 120 ps of H-tree and 120 ps of leaf, under the
-cap of 350 ps, with skew under 80 ps. Macro clock pins are leaves of the same
-tree as the flip-flops, so registers and macros see one insertion delay that
-matches the fabric neighbour's tree.
+The core_clk pin is at the west edge at mid-height. A BUFx24 root buffer at
+the pin drives the trunk to the centre of the core, where four BUFx24 buffers
+stand side by side, one for each quadrant, so that each drives only the wire
+to its own quadrant. At the middle of each quadrant the tree has two taps: a
+register tap (a BUFx16f behind a BUFx12f delay buffer) for the flip-flops and
+macro clock pins, and a gate tap (a BUFx16f) for the clock gates. Each sink
+goes to the nearest tap of its kind, so the gates are clocked a buffer ahead
+of the flops and their own delay is made up. The tree builder then grows leaf
+trees under the eight taps and under every clock gate, in clusters of up to 10
+sinks. Each macro clock pin goes on the leaf of a register tap whose feeding
+buffer stands nearest the macro, so registers and macros see one insertion
+delay that matches the fabric neighbour's tree. Clock nets are routed on M4 to
+M7.
 
-Each lane's 64 TX output registers sit in four to six cell rows directly under
-their pins, on one branch. ``rmp_clock_forward`` takes core_clk from that
-branch near the lane centre, inverts it, adds a delay matched to the
-registers' clock-to-output, and drives ``tx_fclk<n>``. Each rx_clk has its own
-local tree from its pin, with under 80 ps of skew, to the capture registers
-next to the pins and the FIFO at the lane centre.
+Insertion from the core_clk pin to every register and macro clock pin must
+stay under 350 ps at SS, with skew under 80 ps. In run final_17 it is 200.5
+to 258.4 ps at SS (skew 57.9 ps) and 143.4 to 185.2 ps at FF (41.7 ps), over
+6,740 sinks, and the insertion budget below shows where it goes.
+
+Each lane's 64 TX output registers sit in cell rows directly under their pins.
+``rmp_clock_forward`` takes core_clk near the lane centre, inverts it and
+delays it through three buffers to drive ``tx_fclk<n>``. After routing, the
+flow picks the threshold flavour of those four cells that centres the
+forwarded edge in the lane's data window at both corners. Each rx_clk has its
+own root buffer at its pin, with a register tap and a gate tap under it, and
+stays under 80 ps of skew to the capture registers next to the pins and the
+FIFO.
 
 Power grid
 ----------
@@ -411,8 +456,9 @@ the macros 4,067 um², so the core is 18,269 um² at 53.8% and the die 197.64 x
 98.82 um, exactly 2:1. That outline was fixed at RTL freeze: the die area
 (19,531 um² at most) and its aspect ratio (1.99 to 2.01) are now sign-off
 goals, and the floorplan sets the die from DIE_WIDTH_UM and DIE_HEIGHT_UM in
-the flow settings, so that a netlist change cannot move it. The centre column comes out at 59.2 um from the measured
-area of the hazard table and issue logic, with channels of 11.2 um. The
+the flow settings, so that a netlist change cannot move it. The centre column
+comes out at 61.78 um from the measured area of the hazard table and issue
+logic, with channels of 10.77 um (run final_17). The
 figures below are the plan's estimate, kept to show how the column was sized.
 
 The centre column holds the hazard table, issue, aligner and decoder (20,000
@@ -463,19 +509,28 @@ slots are in use at the rate.
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
-=======  ==============================================  =========  ===========
-Segment  Route                                           Stages     SS estimate
-=======  ==============================================  =========  ===========
-trunk    west pin (0, 53.19) to centre (106.38, 53.19),  3 buffers  80 ps
-         106 um on M6 and M7
-H-tree   centre to the quadrant centres (77 um), then    4 buffers  120 ps
-         to sixteen taps (38 um)
-leaf     tap, ICGx1, two buffer levels, under 15 um      3 cells    120 ps
-total                                                               320 ps
-=======  ==============================================  =========  ===========
+The insertion from the core_clk pin to every register and macro clock pin
+must stay under 350 ps at SS. The built tree spends it as follows, at the
+outputs of its hand-placed buffers (``make clock-report`` on the final
+database of run final_17, extracted parasitics, midway between early and
+late arrival):
 
-That leaves 30 ps under the 350 ps cap, and 14 ps after a 5% late derate on
-the whole path.
+==========================  =======================================  ==========
+Segment                     Cells                                    SS (ps)
+==========================  =======================================  ==========
+pin to root buffer          BUFx24 at the west pin                   34.1
+trunk to the centre         four BUFx24 side by side, about 99 um    81.7-81.9
+                            from the pin
+centre to register taps     BUFx12f delay buffer, then BUFx16f tap,  124.4-130.8
+                            at each quadrant's middle
+centre to gate taps         BUFx16f tap beside the register tap      111.1-118.0
+leaf trees to the sinks     tree builder's BUFx12f and BUFx16f,      200.5-258.4
+                            ICGx4 gates, balance buffers
+==========================  =======================================  ==========
+
+That leaves 91.6 ps under the 350 ps cap at the latest sink. The leaf trees
+take 70 to 134 ps, the most of any segment, because a gated register sits
+behind its gate's own subtree.
 
 TX window
 ~~~~~~~~~
