@@ -285,7 +285,8 @@ module galena_rmp_tb;
   bit backlog_on = 1'b0;
   int backlog_group = 3;
   int backlog_depth = 6;
-  int backlog_writes = 0;
+  int backlog_requests = 0;
+  int backlog_read_share = 0;
   int refill_delay = 0;
   longint recent_sends [$];
   int backlog_sent = 0;
@@ -293,6 +294,7 @@ module galena_rmp_tb;
   logic [7:0] read_groups = 8'hF7;
   int read_turn = 4;
   int read_gap = 0;
+  int read_pause = 3;
   int line_cursor [GROUPS];
 
   // unsent requests by group, oldest first
@@ -301,6 +303,17 @@ module galena_rmp_tb;
   bit bound_suspended = 1'b0;
   int worst_overtakes = 0;
   longint worst_wait = 0;
+
+  // sends of the backlog group in order, with the entry of each write
+  typedef struct {
+    int id;
+    longint cycle;
+    int entry;
+  } turn_t;
+
+  bit rotation_watch = 1'b0;
+  turn_t turns [$];
+  int rotation_checks = 0;
 
   // response watch
   bit response_waiting = 1'b0;
@@ -785,42 +798,43 @@ module galena_rmp_tb;
     return -1;
   endfunction
 
-  // The backlog group gets a write whenever fewer than backlog_depth of its
+  // The backlog group gets a request whenever fewer than backlog_depth of its
   // requests count as waiting, which lasts until refill_delay cycles after
-  // the header leaves. Otherwise a read goes to the next group of read_groups,
-  // after three idle cycles.
+  // the header leaves. It is a write, or a read for backlog_read_share percent.
+  // Otherwise a read goes to the next group of read_groups, after read_pause
+  // idle cycles.
   function automatic bit backlog_order(output order_t order);
     int line;
-    bit write;
+    bit own;
     while (recent_sends.size() > 0 && recent_sends[0] + refill_delay <= cycle)
       void'(recent_sends.pop_front());
-    write = backlog_writes > 0 && unsent[backlog_group].size() + recent_sends.size() < backlog_depth;
-    if (!write && read_gap > 0) begin
+    own = backlog_requests > 0 && unsent[backlog_group].size() + recent_sends.size() < backlog_depth;
+    if (!own && read_gap > 0) begin
       read_gap--;
       return 1'b0;
     end
-    if (write)
+    if (own)
       line = free_line(backlog_group);
     else begin
       for (int step = 0; step < GROUPS && !read_groups[read_turn]; step++)
         read_turn = (read_turn + 1) % GROUPS;
       line = free_line(read_turn);
       read_turn = (read_turn + 1) % GROUPS;
-      read_gap = 3;
+      read_gap = read_pause;
     end
     if (line < 0)
       return 1'b0;
-    order.op = write ? OP_WRITE : OP_READ;
+    order.op = own && !chance(backlog_read_share) ? OP_WRITE : OP_READ;
     order.line = line;
     order.wdata = random_line();
     order.wstrb = chance(partial_share) ? random_strobes() : '1;
     order.not_before = 0.0;
     order.beat_lag = 0;
     order.beat_gap = 0;
-    order.issue_bound = write ? backlog_bound : 0;
+    order.issue_bound = own ? backlog_bound : 0;
     order.ticket = 0;
-    if (write)
-      backlog_writes--;
+    if (own)
+      backlog_requests--;
     return 1'b1;
   endfunction
 
@@ -848,13 +862,48 @@ module galena_rmp_tb;
                        requests[earlier].tag, group, requests[earlier].accepted, hazard_entries));
     end
     unsent[group].delete(position);
-    if (overtake_watch && group == backlog_group && requests[id].op == OP_WRITE) begin
+    if (overtake_watch && group == backlog_group) begin
       backlog_sent++;
       // the cycle its header left the TX pins
       recent_sends.push_back(cycle - tx_delay - 1);
       if (cycle - requests[id].accepted > worst_wait)
         worst_wait = cycle - requests[id].accepted;
     end
+  endfunction
+
+  // Position of an entry in the mark's rotation after entry from: the next
+  // entry is 0, from itself comes last.
+  function automatic int rotation_distance(int from, int entry);
+    return (entry - from - 1 + hazard_entries) % hazard_entries;
+  endfunction
+
+  // While a write of the backlog group waits at a limit of 1 and no other
+  // group is short, every send of the group is the marked entry, and the mark
+  // moves on to the first ready entry after it. A write whose beats were in
+  // before a send of the group left the pins is ready before that send's
+  // credit is back, so from the second send after it on, no two writes sent
+  // in a row may have its entry between them. Only writes show their entry
+  // (the WHDR link tag), so each write is checked when it is sent.
+  function automatic void note_turn(int id, int entry);
+    turn_t turn;
+    int previous;
+    previous = -1;
+    if (entry >= 0)
+      foreach (turns[i]) begin
+        if (turns[i].entry < 0)
+          continue;
+        if (previous >= 2 && turns[previous - 2].cycle > requests[id].beats_done) begin
+          rotation_checks++;
+          if (rotation_distance(turns[previous].entry, entry) < rotation_distance(turns[previous].entry, turns[i].entry))
+            fail($sformatf("write tag %03h of group %0d in entry %0d, with its beats in since cycle %0d, was passed over as the mark went from entry %0d to entry %0d",
+                           requests[id].tag, backlog_group, entry, requests[id].beats_done, turns[previous].entry, turns[i].entry));
+        end
+        previous = i;
+      end
+    turn.id = id;
+    turn.cycle = cycle - tx_delay - 1;
+    turn.entry = entry;
+    turns.push_back(turn);
   endfunction
 
   // ------------------------------------------------------------------
@@ -1306,6 +1355,8 @@ module galena_rmp_tb;
     id = far_match(line_of[address], OP_WRITE, "WHDR", flit[127:64]);
     if (id < 0)
       return;
+    if (rotation_watch && line_of[address] % GROUPS == backlog_group)
+      note_turn(id, int'(tag));
     if (flit[127:64] != requests[id].wstrb)
       fail($sformatf("WHDR strobes %016h for tag %03h differ from the fabric's %016h", flit[127:64], requests[id].tag, requests[id].wstrb));
     far_write_id = id;
@@ -1346,6 +1397,8 @@ module galena_rmp_tb;
     id = far_match(line_of[address], OP_READ, "RHDR read");
     if (id < 0)
       return;
+    if (rotation_watch && line_of[address] % GROUPS == backlog_group)
+      note_turn(id, -1);
     slot_owner[slot] = id;
     requests[id].slot = slot;
     requests[id].rdata = far_memory[requests[id].line];
@@ -2322,6 +2375,7 @@ module galena_rmp_tb;
     cycle_limit = cycle + 60000;
     backlog_one_credit();
     backlog_closed_group();
+    mark_after_free_credit();
     finish_run();
   endtask
 
@@ -2337,7 +2391,7 @@ module galena_rmp_tb;
            + int'($ceil(real'(rx_delay0 + 5) * rx_period0 / core_period));
   endfunction
 
-  task automatic start_backlog(input logic [7:0] groups, input int writes, input bit timed);
+  task automatic start_backlog(input logic [7:0] groups, input int requests_due, input bit timed);
     generate_on = 1'b0;
     reserved_share = 0;
     partial_share = 30;
@@ -2345,10 +2399,12 @@ module galena_rmp_tb;
     read_groups = groups;
     read_turn = 4;
     read_gap = 0;
-    backlog_writes = writes;
+    backlog_requests = requests_due;
     recent_sends.delete();
     backlog_sent = 0;
-    // A waiting write goes after at most backlog_depth - 1 earlier writes and
+    turns.delete();
+    rotation_checks = 0;
+    // A waiting request goes after at most backlog_depth - 1 earlier ones and
     // fewer than HAZARD_ENTRIES later ones, each one credit turn apart.
     backlog_bound = timed ? (hazard_entries + backlog_depth) * credit_turn() : 0;
     worst_overtakes = 0;
@@ -2363,23 +2419,35 @@ module galena_rmp_tb;
     while (backlog_sent < sent && cycle < limit)
       @(posedge core_clk);
     if (backlog_sent < sent)
-      fail($sformatf("%s: only %0d of %0d writes of group %0d were sent", what, backlog_sent, sent, backlog_group));
+      fail($sformatf("%s: only %0d of %0d requests of group %0d were sent", what, backlog_sent, sent, backlog_group));
   endtask
 
-  task automatic finish_backlog(input string what, input int writes);
-    wait_backlog(writes, what);
+  task automatic finish_backlog(input string what, input int requests_due);
+    wait_backlog(requests_due, what);
     backlog_on = 1'b0;
     drain(what);
     overtake_watch = 1'b0;
-    $display("%s: %0d writes of group %0d, worst %0d overtakes, worst wait %0d cycles, turn %0d", what, backlog_sent, backlog_group,
-             worst_overtakes, worst_wait, credit_turn());
+    $display("%s: %0d requests of group %0d, worst %0d overtakes, worst wait %0d cycles, turn %0d, %0d rotation checks", what,
+             backlog_sent, backlog_group, worst_overtakes, worst_wait, credit_turn(), rotation_checks);
   endtask
 
   task automatic backlog_one_credit();
     set_limits(32'hFFFF_1FFF);
     set_latency(23, 23);
+    rotation_watch = 1'b1;
     start_backlog(8'hF7, 300, 1'b1);
     finish_backlog("one credit, fixed latency", 300);
+
+    // After a write issues, the TX lanes are busy with its flits while the
+    // next entry is marked, so the group's reads must not jump the writes.
+    // Other reads come at half the rate, since a read's credit comes back with
+    // its line and a full RX link would hold it.
+    backlog_read_share = 40;
+    read_pause = 7;
+    start_backlog(8'hF7, 120, 1'b1);
+    finish_backlog("one credit, reads among the writes", 120);
+    backlog_read_share = 0;
+    read_pause = 3;
 
     // The fabric counts a write as waiting until 16 cycles after its header
     // leaves, so each new write comes later in the credit turn.
@@ -2394,6 +2462,7 @@ module galena_rmp_tb;
     start_backlog(8'hF7, 120, 1'b1);
     finish_backlog("one credit, random latency", 120);
     far_credit_spread = 0;
+    rotation_watch = 1'b0;
   endtask
 
   // The overtake bound holds only while the backlog group alone is short of
@@ -2468,6 +2537,79 @@ module galena_rmp_tb;
     wait_until_sent(read, 400, "group 5 read after its limit was raised again");
     finish_backlog("a closed group beside a one-credit group", 240);
     refill_delay = 0;
+  endtask
+
+  // Writes that find the group's credit free wait with CTRL.ISSUE_EN clear.
+  // Once it is set, one of them takes the credit round-robin, and the others
+  // are marked in turn from the last entry marked before them, not from the
+  // last one selected. The held reads put the read selected last among the
+  // writes' entries.
+  task automatic mark_after_free_credit();
+    int first;
+    int marked;
+    int read;
+    int id;
+    int writes [$];
+    int entries [$];
+    int from;
+    int expected;
+    string order;
+    set_limits(32'hFFFF_1FFF);
+    set_latency(23, 23);
+    rotation_watch = 1'b1;
+    turns.delete();
+
+    // one write holds the credit and the next is marked
+    far_group_hold[3] = 1'b1;
+    far_group_hold[6] = 1'b1;
+    send(make_order(OP_WRITE, free_line(3)), first);
+    wait_until_sent(first, 400, "write holding the credit");
+    send(make_order(OP_WRITE, free_line(3)), marked);
+    for (int i = 0; i < 8; i++)
+      send(make_order(OP_READ, free_line(6)), id);
+    core_cycles(40);
+    far_release_one(3);
+    wait_until_sent(marked, 400, "marked write");
+
+    // a read of another group is selected last
+    send(make_order(OP_READ, free_line(4)), read);
+    wait_until_sent(read, 400, "read selected after the marked write");
+    set_ctrl(32'h0);
+    drain("mark after a free credit");
+
+    // writes wait with the credit free
+    for (int i = 0; i < 12; i++) begin
+      send(make_order(OP_WRITE, free_line(3)), id);
+      writes.push_back(id);
+    end
+    core_cycles(40);
+    set_ctrl(32'h1);
+    foreach (writes[i])
+      wait_until_sent(writes[i], 20 * credit_turn(), "write waiting at one credit");
+
+    // rotation from the marked write, the first one sent aside
+    foreach (turns[i]) begin
+      if (turns[i].id == marked)
+        from = turns[i].entry;
+      if (turns[i].id inside {writes})
+        entries.push_back(turns[i].entry);
+    end
+    order = "";
+    foreach (entries[i])
+      order = {order, $sformatf(" %0d", entries[i])};
+    $display("mark after a free credit: marked entry %0d, then entries%s", from, order);
+    for (int k = 1; k < entries.size(); k++) begin
+      expected = k;
+      for (int j = k + 1; j < entries.size(); j++)
+        if (rotation_distance(from, entries[j]) < rotation_distance(from, entries[expected]))
+          expected = j;
+      if (expected != k)
+        fail($sformatf("after a write took the free credit, entry %0d of group 3 was marked before entry %0d, which comes first after entry %0d",
+                       entries[k], entries[expected], from));
+      from = entries[k];
+    end
+    rotation_watch = 1'b0;
+    drain("mark after a free credit");
   endtask
 
   // ------------------------------------------------------------------
