@@ -119,6 +119,25 @@ if {$::env(TX_STEP) eq "equalize"} {
         return $cells
     }
 
+    # The clock buffer that feeds a lane's forwarded clock. Slowing it delays
+    # the forwarded clock and only the few registers on the same leaf, which
+    # lets a lane whose far registers are clocked late meet setup.
+    proc forward_leaf {lane} {
+        set net [[[lane_instance $lane u_invert] findITerm A] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return [[$iterm getInst] getName]
+            }
+        }
+        return ""
+    }
+
+    proc core_slack {delay} {
+        set path [lindex [find_timing_paths -group_path_count 1 -path_delay $delay -sort_by_slack \
+            -to [all_registers -clock core_clk -data_pins]] 0]
+        return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+    }
+
     set out [open $table.equalize.txt w]
     foreach lane {0 1} {
         set ports [get_ports tx_data$lane*]
@@ -139,7 +158,13 @@ if {$::env(TX_STEP) eq "equalize"} {
             }
             set direction [expr {$worst_kind eq "hold" ? "slower" : "faster"}]
             set done 0
-            foreach cell [path_cells $worst [expr {$worst_kind eq "hold" ? "min" : "max"}]] {
+            set candidates [lmap cell [path_cells $worst [expr {$worst_kind eq "hold" ? "min" : "max"}]] {list $cell $direction}]
+            if {$worst_kind eq "setup" && [forward_leaf $lane] ne ""} {
+                lappend candidates [list [forward_leaf $lane] slower]
+            }
+            set core_before [list [core_slack max] [core_slack min]]
+            foreach candidate $candidates {
+                lassign $candidate cell direction
                 if {[dict exists $tried $cell,$direction]} {
                     continue
                 }
@@ -155,20 +180,33 @@ if {$::env(TX_STEP) eq "equalize"} {
                 }
                 set lowest_before [tcl::mathfunc::min {*}[lmap port $ports {tcl::mathfunc::min {*}[port_slacks $port]}]]
                 replace_cell [get_cells $cell] [flavour_master $master [dict get $steps $direction $flavour]]
+                sta::update_generated_clks
+                sta::delays_invalid
                 set lowest [tcl::mathfunc::min {*}[lmap port $ports {tcl::mathfunc::min {*}[port_slacks $port]}]]
                 lassign [port_slacks $worst] hold setup
                 # the flop's own inputs keep their setup
-                set inputs [lmap pin [get_pins -of_objects [get_cells $cell] -filter "direction == input"] {
-                    get_property $pin slack_max}]
+                # A register's data input must still meet setup. Its other
+                # pins carry the lane's own paths, which the slacks above judge.
+                set inputs [lmap pin [get_pins -quiet [get_full_name [get_cells $cell]]/D] {get_property $pin slack_max}]
                 set inputs [lsearch -all -inline -not -exact $inputs INF]
                 set internal [expr {[llength $inputs] ? [tcl::mathfunc::min {*}$inputs] : 1e9}]
-                if {min($hold, $setup) > $worst_slack && $lowest >= $lowest_before - 0.01 && $internal >= 0} {
+                # Core paths through a clock buffer keep what they had, or the ECO's margin
+                set core_ok 1
+                foreach delay {max min} before $core_before floor [list $::env(ECO_SETUP_MARGIN_PS) $::env(ECO_HOLD_MARGIN_PS)] {
+                    set now [core_slack $delay]
+                    if {$now < min($before, $floor) - 0.01} {
+                        set core_ok 0
+                    }
+                }
+                if {min($hold, $setup) > $worst_slack && $lowest >= $lowest_before - 0.01 && $internal >= 0 && $core_ok} {
                     puts $out [format "lane %d  %-10s %5s %6.1f ps  %s -> %s" $lane [get_full_name $worst] $worst_kind \
                         $worst_slack $master [[$inst getMaster] getName]]
                     set done 1
                     break
                 }
                 replace_cell [get_cells $cell] $master
+                sta::update_generated_clks
+                sta::delays_invalid
             }
             if {!$done} {
                 break
