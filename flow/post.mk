@@ -179,7 +179,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.stamp
 
 # Forwarded clocks centred on their lanes by threshold swaps, from the
 # spreads measured at each corner in a session of its own, then the bits of
-# each row evened out at SS to TX_MARGIN_PS against the window
+# each row evened out to TX_MARGIN_PS against the window at SS and then at FF
 TX_MARGIN_PS = 2
 $(FLOW_DIR)/tx.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/5_3_eco.odb flow/tx_centre.tcl $(SDC_FILES) $(POST_TCL) -- $(TX_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)
@@ -193,8 +193,9 @@ $(FLOW_DIR)/5_4_tx.odb: $(FLOW_DIR)/tx.stamp
 	echo "5_4_tx_measure: $$(( $$(date +%s) - start )) s, exit $$slow_status $$fast_status" | tee -a $(FLOW_DIR)/logs/times.txt; \
 	[ $$slow_status -eq 0 ] && [ $$fast_status -eq 0 ]
 	$(call run,5_4_tx,TX_STEP=apply $(OPENROAD) flow/tx_centre.tcl)
-	$(call run,5_4_tx_equalize,TX_STEP=equalize $(OPENROAD) flow/tx_centre.tcl)
-	@cat $(FLOW_DIR)/reports/5_4_tx.txt $(FLOW_DIR)/reports/5_4_tx.equalize.txt
+	$(call run,5_4_tx_equalize,TX_STEP=equalize TX_CORNER=slow $(OPENROAD) flow/tx_centre.tcl)
+	$(call run,5_4_tx_equalize_fast,TX_STEP=equalize TX_CORNER=fast $(OPENROAD) flow/tx_centre.tcl)
+	@cat $(FLOW_DIR)/reports/5_4_tx.txt $(FLOW_DIR)/reports/5_4_tx.equalize_slow.txt $(FLOW_DIR)/reports/5_4_tx.equalize_fast.txt
 
 # Fill, final database, DEF, netlist and abstract
 $(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_4_tx.odb FORCE

@@ -88,13 +88,16 @@ if {$::env(TX_STEP) eq "measure"} {
     exit
 }
 
-# Equalize: at SS, where the rows spread most, the bit with the least slack
-# against the SDC's window (uncertainty included) gets a slower flavour on
-# its data path when its hold is short, or a faster one when its setup is,
-# until every bit has TX_MARGIN_PS or no swap helps. FF keeps more room than
-# these few picoseconds, and the lane table checks both corners.
+# Equalize, at SS and then at FF: the bit with the least slack against the
+# SDC's window (uncertainty included) gets a slower flavour on its data path
+# when its hold is short, or a faster one when its setup is, or the lane's
+# forwarded clock a slower leaf buffer, until every bit has TX_MARGIN_PS or
+# no swap helps. FF needs its own pass: in run final_18 a lane left at +3.7
+# ps at SS missed output setup at FF by 0.8 ps.
 if {$::env(TX_STEP) eq "equalize"} {
-    load_corners $flow_dir/5_4_tx.odb {slow}
+    # One corner a session: SS first, then FF on the result
+    set corner $::env(TX_CORNER)
+    load_corners $flow_dir/5_4_tx.odb [list $corner]
     set ::clock_tree_built 1
     read_sdc $::env(FUNC_SDC)
     set_propagated_clock [all_clocks]
@@ -138,7 +141,7 @@ if {$::env(TX_STEP) eq "equalize"} {
         return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
     }
 
-    set out [open $table.equalize.txt w]
+    set out [open $table.equalize_$corner.txt w]
     foreach lane {0 1} {
         set ports [get_ports tx_data$lane*]
         set tried [dict create]
@@ -165,10 +168,11 @@ if {$::env(TX_STEP) eq "equalize"} {
             set core_before [list [core_slack max] [core_slack min]]
             foreach candidate $candidates {
                 lassign $candidate cell direction
-                if {[dict exists $tried $cell,$direction]} {
+                set key $cell,$direction,[[[sta::sta_to_db_inst [get_cells $cell]] getMaster] getName]
+                if {[dict exists $tried $key]} {
                     continue
                 }
-                dict set tried $cell,$direction 1
+                dict set tried $key 1
                 set inst [sta::sta_to_db_inst [get_cells $cell]]
                 if {$inst eq "NULL" || [$inst isDoNotTouch]} {
                     continue
@@ -213,7 +217,7 @@ if {$::env(TX_STEP) eq "equalize"} {
             }
         }
         set lowest [tcl::mathfunc::min {*}[lmap port $ports {tcl::mathfunc::min {*}[port_slacks $port]}]]
-        puts $out [format "lane %d  worst TX slack at SS %.1f ps after %d swaps" $lane $lowest $step]
+        puts $out [format "lane %d  worst TX slack at %s %.1f ps after %d swaps" $lane [dict get {slow SS fast FF} $corner] $lowest $step]
     }
     close $out
     write_db $flow_dir/5_4_tx.odb
