@@ -392,8 +392,8 @@ delay that matches the fabric neighbour's tree. Clock nets are routed on M4 to
 M7.
 
 Insertion from the core_clk pin to every register and macro clock pin must
-stay under 350 ps at SS, with skew under 80 ps. In run final_17 it is 200.5
-to 258.4 ps at SS (skew 57.9 ps) and 143.4 to 185.2 ps at FF (41.7 ps), over
+stay under 350 ps at SS, with skew under 80 ps. In run final_19 it is 200.4
+to 258.6 ps at SS (skew 58.1 ps) and 143.4 to 185.3 ps at FF (41.9 ps), over
 6,740 sinks, and the insertion budget below shows where it goes.
 
 Each lane's 64 TX output registers sit in cell rows directly under their pins.
@@ -512,24 +512,24 @@ Insertion budget
 The insertion from the core_clk pin to every register and macro clock pin
 must stay under 350 ps at SS. The built tree spends it as follows, at the
 outputs of its hand-placed buffers (``make clock-report`` on the final
-database of run final_17, extracted parasitics, midway between early and
+database of run final_19, extracted parasitics, midway between early and
 late arrival):
 
 ==========================  =======================================  ==========
 Segment                     Cells                                    SS (ps)
 ==========================  =======================================  ==========
 pin to root buffer          BUFx24 at the west pin                   34.1
-trunk to the centre         four BUFx24 side by side, about 99 um    81.7-81.9
+trunk to the centre         four BUFx24 side by side, about 99 um    81.7-82.0
                             from the pin
-centre to register taps     BUFx12f delay buffer, then BUFx16f tap,  124.4-130.8
+centre to register taps     BUFx12f delay buffer, then BUFx16f tap,  124.5-131.1
                             at each quadrant's middle
-centre to gate taps         BUFx16f tap beside the register tap      111.1-118.0
-leaf trees to the sinks     tree builder's BUFx12f and BUFx16f,      200.5-258.4
+centre to gate taps         BUFx16f tap beside the register tap      111.2-118.3
+leaf trees to the sinks     tree builder's BUFx12f and BUFx16f,      200.4-258.6
                             ICGx4 gates, balance buffers
 ==========================  =======================================  ==========
 
-That leaves 91.6 ps under the 350 ps cap at the latest sink. The leaf trees
-take 70 to 134 ps, the most of any segment, because a gated register sits
+That leaves 91.4 ps under the 350 ps cap at the latest sink. The leaf trees
+take 69 to 134 ps, the most of any segment, because a gated register sits
 behind its gate's own subtree.
 
 TX window

@@ -51,3 +51,13 @@ eco_15,eco,48,41679,,49229,10.9,0.0,,5.2,,,,,release_1.1.rst
 eco_16,eco,48,41679,,49230,12.6,0.0,,5.3,,0,,,release_1.1.rst
 final_16,signoff,48,41679,,49230,12.6,0.0,6.9,5.3,,0,,,release_1.1.rst
 clean_16,signoff,48,41679,,49230,12.6,0.0,6.9,5.3,,0,,,release_1.1.rst
+synth_17,synth,48,43260,39158,,,,,,,,9914.6,,release_1.2.rst
+place_17,place,48,43260,39158,45469,-15.5,-28.9,-48.4,12.1,,,10912,60,release_1.2.rst
+cts_17,cts,48,43260,39158,49677,8.8,0.0,,9.2,,,,,release_1.2.rst
+grt_17,grt,48,43260,39158,50269,12.5,0.0,,9.8,0,,,,release_1.2.rst
+route_17,route,48,43260,39158,50269,-8.3,-78.0,,3.1,,0,,,release_1.2.rst
+eco_17,eco,48,43260,39158,50269,15.5,0.0,,5.0,,0,,,release_1.2.rst
+final_17,signoff,48,43260,39158,50269,15.5,0.0,-76.1,5.2,,0,,,release_1.2.rst
+eco_18,eco,48,43260,39158,50273,15.8,0.0,,5.0,,0,,,release_1.2.rst
+final_18,signoff,48,43260,39158,50273,15.8,0.0,-0.8,5.2,,0,,,release_1.2.rst
+final_19,signoff,48,43260,39158,50273,15.8,0.0,2.2,2.6,,0,,,release_1.2.rst
