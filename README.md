@@ -10,7 +10,7 @@ credits. An APB slave on the west edge holds the credit limits, enables and
 status. The block is flat in ASAP7 (M1 to M7), with core_clk at 850 MHz, about
 42,000 synthesized cells and 18 SRAM macros.
 
-![Floorplan of the routed block, run final_16: register files and tag RAM (blue), cells (grey), clock cells (orange), M7 straps and pins](runs/routed.png)
+![Floorplan of the routed block, run final_19: register files and tag RAM (blue), cells (grey), clock cells (orange), M7 straps and pins](runs/routed.png)
 
 The specification is in `doc/plan.rst` (units, pipeline, floorplan, clocks and
 the derived sizes and margins) and `doc/interface.rst` (ports, flits,
