@@ -269,10 +269,14 @@ failed on the start utilization::
 
 The die is held at 197.64 x 98.82 um by the locked die-area goal, and the
 mend added 174 um2 of synthesized cells, so both cannot hold; the miss is
-listed in ``signoff/pending``. ``scripts/signoff_all.sh`` (the plain
-sign-off with the record check) was not run again on final_19, and neither
-were ``--release``, DRC seeds other than the default, nor a clean-checkout
-run (``scripts/release_run.sh``): on this machine a build takes about 2 h
+listed in ``signoff/pending``. After the record, ``scripts/signoff_all.sh``
+(``NUM_CORES=8``, the plain sign-off with the record check against the new
+``runs/signoff.csv``, then the own checks) on the same database gave::
+
+    SIGNOFF PASS galena_rmp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Not run: ``--release``, DRC seeds other than the default, and a
+clean-checkout run (``scripts/release_run.sh``): on this machine a build takes about 2 h
 40 min and a sign-off run 20 to 45 min, which did not fit in the time left.
 
 Stage times of final_17 to final_19, in seconds: ECO 2,098 (four hop

@@ -49,7 +49,9 @@ off in full.
   FF (run final_19).
 - Run final_19 gave **SIGNOFF PASS** (29 passed; frozen, antenna, levels and faults not applicable, record written) with `signoff run --record`,
   which wrote `runs/signoff.csv`, and every own check passed but the start utilization (54.78% against 54%, listed in `signoff/pending`: the die is fixed by the locked die-area goal and the mend added 174 um2).
-- Not run for this release: a clean-checkout run (`scripts/release_run.sh`).
+- After the record, `scripts/signoff_all.sh` (`NUM_CORES=8`) on the same
+  database gave **SIGNOFF PASS** (30 passed, the record check included).
+- Not run for this release: `--release`, DRC seeds beyond the default draw, and a clean-checkout run (`scripts/release_run.sh`).
   On this machine a full build takes about 2 h 40 min and a sign-off run
   about 45 min, which did not fit beside the runs above. Release 1.1's flow
   rebuilt byte-equal from a clean clone (run clean_16), and a `make` of the
