@@ -17,10 +17,13 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7
 
 # Floorplan. The outline is fixed at RTL freeze (doc/plan.rst, Area and
 # outline): 54% utilization at the start gave 197.64 x 98.82 um at 2:1.
-# CORE_UTILIZATION still sizes the centre column of the macro placement.
+# The core inset is six rows, so that the netlist of the mended issue select
+# still starts at 54% inside that outline; an even row count keeps the rows'
+# M2 track alignment. CORE_UTILIZATION still sizes the centre column of the
+# macro placement.
 DIE_WIDTH_UM = 197.64
 DIE_HEIGHT_UM = 98.82
-CORE_MARGIN_UM = 2.16
+CORE_MARGIN_UM = 1.62
 CORE_UTILIZATION = 0.54
 
 # Macros
