@@ -69,7 +69,7 @@ endef
 STAMP = flow/stamp.sh
 
 .PHONY: synth floorplan macros pins pdn scan place picture ci-flow check-floorplan \
-    cell-count model clean-flow FORCE
+    cell-count model model-bugs clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_5_scan.odb
@@ -161,6 +161,9 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 
 model:
 	$(MAKE) -C model
+
+model-bugs:
+	$(MAKE) -C model model-bugs
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

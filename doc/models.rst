@@ -24,12 +24,12 @@ models use four threads and the generated C is compiled with
      - 2 hazard entries, 2 lines, 1 return slot, 1 bank group with a limit
        of 1, 1 completion credit, 3 flits in flight each way, 2 link resets
      - 17,188,610
-     - 68 s
+     - 66 s
    * - ``model/pipeline.m``
      - 3 hazard entries, 2 lines, 2 return slots, 1 bank group with a limit
-       of 1 or 2
-     - 2,522,160
-     - 59 s
+       of 0, 1 or 2
+     - 8,632,512
+     - 227 s
    * - ``model/rmp_ref.py --selftest``
      - 6 entries, 3 slots, 2 groups, 4 lines, 20 seeds of 20,000 steps
      - about 180,000 requests, 1,700 link resets
@@ -84,7 +84,8 @@ the input register, compared and allocated in the next cycle, and selected
 for issue from the entry table. The tables are the hazard entries (line,
 opcode, predecessor index, tail, beats in, state), the free list, the return
 slots with the read-tag memory, the credits in use and the limit of the bank
-group, the round-robin pointer and the marked entry. Inputs that only load a
+group, the round-robin pointer, and the marked entry with its own rotation
+pointer. Inputs that only load a
 register (a write completion into the release register, a credit return, the
 fabric taking read data, a new limit) are separate rules between cycles. A
 read return header is an input of the cycle rule, because its read-tag lookup
@@ -99,9 +100,11 @@ Only these stalls and bypasses are modelled:
 * a write is issuable only with both beats in;
 * issue is round-robin by entry number, among entries with a credit below
   the limit and, for a read, a free slot and no read-tag lookup in that cycle;
-* one ready entry that lacks a credit or a slot is marked in rotation. While
-  it is marked no other entry takes a credit of its group, and no other read
-  takes the last free slot;
+* one ready entry that lacks a credit or a slot is marked, unless its group's
+  limit is 0. The mark has a rotation pointer of its own, which moves only
+  when an entry is marked. While an entry is marked no other entry takes a
+  credit of its group, and no other read takes the last free slot. A mark
+  whose group's limit is set to 0 is dropped;
 * a request is accepted only while a number will be free for its compare.
 
 The checks are an entry number and a slot never held twice, no issue while an
@@ -114,14 +117,19 @@ starvation, each ready entry counts the issues that overtook it on a resource
 it needed (an issue while it was itself issuable, a credit of its group, or
 the last free slot when both are reads). We derived a bound of one: two
 entries that become issuable in the same cycle let one go first, and after
-that the marked entry holds its credit and slot. The model passes with a
-bound of 1 and fails with 0 in the first cycle where two entries are ready.
+that the marked entry holds its credit and slot. A limit of 0 drops the
+group's mark, so the counts of that group's entries start again there. The
+model passes with a bound of 1 and fails with 0 in the first cycle where two
+entries are ready.
 
 The model leaves out the TX queue and formatting stage, multiple groups
 (a mark in one group does not hold back other groups), the write-buffer lines
 and the beats of a write that come in its compare cycle (the model takes
 beats from the cycle after). It also counts a read issue and its read-tag
-write as one cycle.
+write as one cycle. At this size the model cannot tell the mark's own pointer
+from the issue pointer, since a mark taken from the issue pointer also keeps
+every ready entry to one overtake with one group and three entries, so the
+old pointer is not among the broken variants.
 
 Reference model
 ---------------
@@ -142,7 +150,9 @@ Broken variants
 ---------------
 
 Each broken variant is a constant in its model. ``make model-bugs`` turned
-each one on and got these counterexamples.
+each one on and got these counterexamples. The search runs on four threads,
+so the number of states searched and the trace found first change from run
+to run.
 
 .. list-table::
    :header-rows: 1
@@ -152,44 +162,45 @@ each one on and got these counterexamples.
      - States
      - First failure
    * - link ``BUG_NO_QUIET``
-     - 843,500
-     - After a second link reset our RX aligns on the far side's ALIGN words
-       from the first one, goes up, and meets the far side's new training.
+     - 2,673,044
+     - Our RX leaves its quiet period while a read return sent before the
+       link reset is still in flight, and aligns on its line data, which
+       holds the ALIGN pattern.
    * - link ``BUG_FREE_WAITING_WRITE``
-     - 2,524
+     - 797
      - A write freed at a link reset leaves its beats behind, and the next
        write takes them.
    * - link ``BUG_FAR_WRITES_EARLY``
-     - 8,008,885
+     - 779,516
      - The far side writes a cut line, whose last data flit is an ALIGN word,
        and a later read returns it.
    * - link ``BUG_UP_WITHOUT_ALIGNED``
-     - 189,222
+     - 45,415
      - Our TX goes up without sending ALIGN with aligned 1, and the far side
        sees a request while it trains.
    * - link ``BUG_FAR_NO_QUIET``
-     - 9,996
+     - 3,460
      - The far side restarts on its own, searches at once and aligns on line
        data that holds the ALIGN pattern.
    * - link ``BUG_TRAILING_ALIGN_RESTARTS``
-     - 11,673
+     - 253,063
      - Every trailing ALIGN with aligned 1 after link up starts another link
        reset, so the link never stays up.
    * - link ``BUG_STICKY_ALIGNED``
-     - 3,191,701
+     - 1,085,544
      - The far side counts an aligned 1 from before our second link reset,
        goes up, and then meets our request while it trains again.
    * - pipeline ``BUG_NO_RELEASE_BYPASS``
-     - 878
+     - 742
      - A write compared in its line's release cycle waits on the released
        number for ever.
    * - pipeline ``BUG_EARLY_WRITE``
-     - 138
+     - 100
      - A write issues with no beats in.
    * - pipeline ``BUG_NO_MARK``
-     - 513,774
-     - A ready entry short of a credit is overtaken three times by later
-       entries of its group.
+     - 42,666
+     - A ready entry short of a credit is overtaken twice by other entries
+       of its group.
 
 Decisions for the specification
 -------------------------------
@@ -233,8 +244,9 @@ of the first runs.
    written in the format cycle after select. The RX decode must tell the
    select stage one cycle ahead that a lookup is coming, so that the read is
    held back at select, which is what the pipeline model checks.
-#. **Starvation bound.** A ready entry is overtaken at most once on a
-   resource it needs. The testbench can check this directly.
+#. **Starvation bound.** In the model, a ready entry is overtaken at most
+   once on a resource it needs. The design's bound is the one that the
+   interface page states for the mark.
 #. **Request ready.** ``fab_req_ready`` is high only when a number will be
    free in the next cycle, counting the request in the input register and
    the numbers released this cycle.
@@ -282,8 +294,9 @@ Each counterexample and decision becomes a directed case in the testbench.
      - The far-side model returns a slot that no read holds. STATUS bit 3 is
        set and a link reset follows.
    * - marked entry under a lowered limit
-     - A group's limit drops from 2 to 1 with two credits in use and three
-       ready entries of that group. Each entry is overtaken at most once.
+     - Group 5's limit drops from 8 to 4 while the far side holds six of its
+       requests and then releases them one at a time. The far side never
+       holds more than the limit in force, and every request completes.
    * - read issue against return lookup
      - A read becomes issuable in the cycle of a return header lookup. It
        issues one cycle later, and the read-tag memory holds the right entry.

@@ -25,7 +25,7 @@ type
 
   Group: 0..GROUPS-1;
   Count: 0..MAX_LIMIT;
-  Limit: 1..MAX_LIMIT;
+  Limit: 0..MAX_LIMIT;
 
   EntrySet: array [Entry] of boolean;
 
@@ -66,6 +66,7 @@ var
   farHeld: array [Group] of Count;
   pointer: Entry;
   marked: Pred;
+  markPointer: Entry;
 
   -- same-line entries allocated before each entry
   before: array [Entry] of array [Entry] of boolean;
@@ -155,6 +156,7 @@ begin
   endfor;
   pointer := 0;
   marked := NONE;
+  markPointer := 0;
 endstartstate;
 
 -- Inputs that only load a register are separate rules, which fire between
@@ -196,6 +198,16 @@ ruleset g: Group; v: Limit do
   ==>
   begin
     limit[g] := v;
+
+    -- A limit of 0 drops the group's mark, so its entries count overtakes
+    -- afresh from there.
+    if v = 0 then
+      for e: Entry do
+        if entries[e].state = WAITING & groupOf(entries[e].line) = g then
+          entries[e].overtaken := 0;
+        endif;
+      endfor;
+    endif;
   end;
 endruleset;
 
@@ -273,12 +285,18 @@ begin
     if marked = chosen then marked := NONE; endif;
   endif;
 
-  -- mark one ready entry that lacks a credit or a slot, in rotation
-  if marked = NONE & !BUG_NO_MARK then
+  -- A mark whose group is set to a limit of 0 is dropped. Otherwise one
+  -- ready entry that lacks a credit or a slot is marked, in a rotation of
+  -- the mark's own that moves only when an entry is marked.
+  if marked != NONE then
+    if limit[groupOf(entries[marked].line)] = 0 then marked := NONE; endif;
+  elsif !BUG_NO_MARK then
     for k := 0 to ENTRIES-1 do
-      candidate := (pointer + k) % ENTRIES;
-      if marked = NONE & candidate != chosen & ready(candidate) & !resources(candidate) then
+      candidate := (markPointer + k) % ENTRIES;
+      if marked = NONE & candidate != chosen & ready(candidate) & !resources(candidate)
+         & limit[groupOf(entries[candidate].line)] != 0 then
         marked := candidate;
+        markPointer := (candidate + 1) % ENTRIES;
       endif;
     endfor;
   endif;
