@@ -295,25 +295,25 @@ reset are specified in the interface page.
 Floorplan
 ---------
 
-The die is 197.64 x 98.82 um, exactly 2:1, and the core is inset 2.16 um on
-every side for the pins, which leaves 193.32 x 94.50 um (3,580 sites by 350
-rows). Coordinates are in um from the south-west corner of the die, and the
-figures below are those of run final_17, since the macro script sizes the
-centre column from each synthesized netlist.
+The die is 197.64 x 98.82 um, exactly 2:1, and the core is inset 1.62 um
+(six rows) on every side for the pins, which leaves 194.40 x 95.58 um (3,600
+sites by 354 rows). Coordinates are in um from the south-west corner of the
+die, and the figures below are those of run clean_20, since the macro script
+sizes the centre column from each synthesized netlist.
 
 =============  ==================  =============  ===============================================
 Region         x                   y              Contents
 =============  ==================  =============  ===============================================
-west half      2.16-67.93          25.92-81.95    pairs 0/4 and 2/6, three channels, APB block at
+west half      1.62-68.15          25.92-81.95    pairs 0/4 and 2/6, three channels, APB block at
                                                   the west edge
-centre column  67.93-129.71        2.16-96.66     request input register and hazard table under
+centre column  68.15-129.49        1.62-97.20     request input register and hazard table under
                                                   the request pins, issue logic, strobe and
                                                   read-tag macros, then aligner, decoder and
                                                   header path at the south end
-east half      129.71-195.48       25.92-81.95    pairs 3/7 and 1/5
-north strip    both halves         81.95-96.66    fabric input and response registers, each
+east half      129.49-196.02       25.92-81.95    pairs 3/7 and 1/5
+north strip    both halves         81.95-97.20    fabric input and response registers, each
                                                   64-bit slice over its pair
-south strip    both halves         2.16-25.92     RX capture registers and FIFOs, the TX output
+south strip    both halves         1.62-25.92     RX capture registers and FIFOs, the TX output
                                                   rows and the TX flit register under each lane's
                                                   pins
 =============  ==================  =============  ===============================================
@@ -330,12 +330,12 @@ words of every DATA flit come from mirror-image columns.
 =========================  ==============  ==================================================
 Macros                     x               Notes
 =========================  ==============  ==================================================
-columns 0 (R0), 4 (MY)     12.96-29.68     channels of 10.77 um between the west edge, the
-columns 2 (R0), 6 (MY)     40.45-57.17     two pairs and the centre column
-columns 3 (R0), 7 (MY)     129.71-146.43   against the centre column, whose cells serve
+columns 0 (R0), 4 (MY)     12.64-29.36     channels of 11.03 um between the west edge, the
+columns 2 (R0), 6 (MY)     40.39-57.11     two pairs and the centre column
+columns 3 (R0), 7 (MY)     129.49-146.21   against the centre column, whose cells serve
                                            column 3's pin edge
-columns 1 (R0), 5 (MY)     157.19-173.91   10.77 um east of pair 3/7, with 21.57 um to the
-                                           east edge
+columns 1 (R0), 5 (MY)     157.25-173.97   11.03 um east of pair 3/7, with 22.05 um to the
+                                           core's east edge
 strobe macro (R0)          91.53-99.89     foot of the macro field, pins facing the issue
                                            logic
 read-tag macro (R0)        91.53-106.16    on top of the strobe macro, pins likewise
@@ -344,7 +344,7 @@ read-tag macro (R0)        91.53-106.16    on top of the strobe macro, pins like
 The macro script finds the macros by master and instance name. It sizes the
 centre column from the registers of the hazard table and issue units and the
 gates in their fan-in cones at the start utilization (2,832 um2 in run
-final_17, which gives 61.78 um), splits the rest into the two halves, snaps
+clean_20, which gives 61.34 um), splits the rest into the two halves, snaps
 the macros to the site grid and stops with an error if a channel comes out
 under 10 um. The field's foot lies at 60% of the rows that the 56 um field
 leaves free (the south share), snapped to 2.16 um, which puts it at y = 25.92,
@@ -456,10 +456,15 @@ the macros 4,067 um², so the core is 18,269 um² at 53.8% and the die 197.64 x
 98.82 um, exactly 2:1. That outline was fixed at RTL freeze: the die area
 (19,531 um² at most) and its aspect ratio (1.99 to 2.01) are now sign-off
 goals, and the floorplan sets the die from DIE_WIDTH_UM and DIE_HEIGHT_UM in
-the flow settings, so that a netlist change cannot move it. The centre column
-comes out at 61.78 um from the measured area of the hazard table and issue
-logic, with channels of 10.77 um (run final_17). The
-figures below are the plan's estimate, kept to show how the column was sized.
+the flow settings, so that a netlist change cannot move it. The mended issue
+select added 174 um² of cells (5,941 um² in all), which would start at 54.8%
+in that core. The core is therefore inset 1.62 um (six rows) in place of
+2.16 um, which gives 194.40 x 95.58 = 18,581 um² and 53.9% at the start
+inside the same outline. The inset stays a whole number of row pairs, so the
+rows keep their alignment with the M2 tracks. The centre column comes out at
+61.34 um from the measured area of the hazard table and issue logic, with
+channels of 11.03 um (run clean_20). The figures below are the plan's
+estimate, kept to show how the column was sized.
 
 The centre column holds the hazard table, issue, aligner and decoder (20,000
 cells, 4,700 flip-flops) and two macros. Its cells take 1,713 + 1,530 + 282

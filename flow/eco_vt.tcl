@@ -119,7 +119,32 @@ foreach name $slew_pins {
 }
 puts "ECO: slew, [llength $slew_pins] pins over their limit, $slew_swaps drivers to the fastest flavour"
 
-# Setup: faster flavours on the failing paths, slowest stages first
+# The capturing register of a path whose gates are all at the fastest
+# flavour: a faster register has a shorter setup time. In run clean_20 the
+# path from fab_rsp_ready to u_read_buffer.pick_slot[0] was SLVT throughout
+# and missed by 2.7 ps, and its register from LVT to SLVT gained 4.8 ps. The
+# swap stands when the endpoint gains, its own hold stays above the floor or
+# no worse, and so does the hold of the paths that the register launches.
+proc try_capture_swap {end to} {
+    if {[string first / $end] < 0} {
+        return 0
+    }
+    set cell [get_full_name [get_cells -of_objects [get_pins $end]]]
+    set master [get_property [get_cells $cell] ref_name]
+    set hold_before [get_property [end_pin $end] slack_min]
+    if {![try_swap $cell $to $end slack_max slack_min $::env(ECO_HOLD_MARGIN_PS)]} {
+        return 0
+    }
+    set hold [get_property [end_pin $end] slack_min]
+    if {$hold >= $::env(ECO_HOLD_MARGIN_PS) || $hold >= $hold_before} {
+        return 1
+    }
+    replace_cell [get_cells $cell] $master
+    return 0
+}
+
+# Setup: faster flavours on the failing paths, slowest stages first, then
+# the capturing register
 set faster {R L L SL}
 set setup_swaps 0
 for {set pass 0} {$pass < 8} {incr pass} {
@@ -134,6 +159,10 @@ for {set pass 0} {$pass < 8} {incr pass} {
                 incr setup_swaps
                 incr changed
             }
+        }
+        if {[get_property [end_pin $end] slack_max] < $::env(ECO_SETUP_MARGIN_PS) && [try_capture_swap $end $faster]} {
+            incr setup_swaps
+            incr changed
         }
     }
     if {!$changed} {
