@@ -392,8 +392,8 @@ delay that matches the fabric neighbour's tree. Clock nets are routed on M4 to
 M7.
 
 Insertion from the core_clk pin to every register and macro clock pin must
-stay under 350 ps at SS, with skew under 80 ps. In run final_19 it is 200.4
-to 258.6 ps at SS (skew 58.1 ps) and 143.4 to 185.3 ps at FF (41.9 ps), over
+stay under 350 ps at SS, with skew under 80 ps. In run clean_20 it is 215.4
+to 269.8 ps at SS (skew 54.5 ps) and 151.4 to 200.5 ps at FF (49.1 ps), over
 6,740 sinks, and the insertion budget below shows where it goes.
 
 Each lane's 64 TX output registers sit in cell rows directly under their pins.
@@ -517,24 +517,24 @@ Insertion budget
 The insertion from the core_clk pin to every register and macro clock pin
 must stay under 350 ps at SS. The built tree spends it as follows, at the
 outputs of its hand-placed buffers (``make clock-report`` on the final
-database of run final_19, extracted parasitics, midway between early and
+database of run clean_20, extracted parasitics, midway between early and
 late arrival):
 
 ==========================  =======================================  ==========
 Segment                     Cells                                    SS (ps)
 ==========================  =======================================  ==========
-pin to root buffer          BUFx24 at the west pin                   34.1
-trunk to the centre         four BUFx24 side by side, about 99 um    81.7-82.0
+pin to root buffer          BUFx24 at the west pin                   33.8
+trunk to the centre         four BUFx24 side by side, about 99 um    83.0-83.2
                             from the pin
-centre to register taps     BUFx12f delay buffer, then BUFx16f tap,  124.5-131.1
+centre to register taps     BUFx12f delay buffer, then BUFx16f tap,  125.4-131.6
                             at each quadrant's middle
-centre to gate taps         BUFx16f tap beside the register tap      111.2-118.3
-leaf trees to the sinks     tree builder's BUFx12f and BUFx16f,      200.4-258.6
+centre to gate taps         BUFx16f tap beside the register tap      112.3-118.7
+leaf trees to the sinks     tree builder's BUFx12f and BUFx16f,      215.4-269.8
                             ICGx4 gates, balance buffers
 ==========================  =======================================  ==========
 
-That leaves 91.4 ps under the 350 ps cap at the latest sink. The leaf trees
-take 69 to 134 ps, the most of any segment, because a gated register sits
+That leaves 80.2 ps under the 350 ps cap at the latest sink. The leaf trees
+take 84 to 144 ps, the most of any segment, because a gated register sits
 behind its gate's own subtree.
 
 TX window
