@@ -4,7 +4,7 @@ Release 1.3: the mended issue select at 54% inside the fixed outline
 Release 1.3 is the RTL of release 1.2 (the issue unit's mark with its own
 rotation pointer) laid out again in a larger core inside the same die. This
 page gives why the core changed, the run from a clean clone (clean_20), the
-one ECO change that the run needed, its sign-off and what was not run.
+ECO changes that the run needed, its sign-off and what was not run.
 
 Start utilization
 -----------------
@@ -194,7 +194,7 @@ tree (commit 34af911), wrote ``runs/signoff.csv``::
 
 The mutants (27 of 30, 18 of 20), coverage (99.87% and 99.41%) and the
 bench's figures (598.5 and 597.8 cycles per 100 lines, round trip 142.6)
-are those of release 1.2, as the RTL and bench are. Sign-off's DRC drew its
+came out as in release 1.2, whose RTL and bench are unchanged. Sign-off's DRC drew its
 default 40 windows and passed; the routing check noted that nets with a
 non-default rule were held to the LEF's spacing.
 
@@ -238,9 +238,9 @@ differently, so the old pointer is not among the broken variants.
 Not run
 -------
 
-DRC seeds other than the default draw were not run. A single uninterrupted clean-checkout run of the final commit
-was not made: clean_20's stages up to the detailed route come from a clean
-clone of f7ef988, and the ECO and the stages after it from the same build
-folder at 224c7f4. The routed ECO's markers (eco_20b) were not traced to
+DRC seeds other than the default draw were not run. A single uninterrupted
+clean-checkout run of the final commit was not made: clean_20's stages up to
+the detailed route come from a clean clone of f7ef988, and the ECO and the
+stages after it from a copy of that build folder at commit 224c7f4. The routed ECO's markers (eco_20b) were not traced to
 their cause; a copy of the ECO that restores the global-route fill instead
 of refilling the rows was started and stopped unfinished.
