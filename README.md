@@ -193,6 +193,7 @@ final_9's two misses and gives the release run's stages.
 | `scripts/drop_map.py` | a map of sign-off's static drop table (`ir/VDD.voltage.csv`), worst drop per 2 um bin with the macros outlined; it checks nothing itself |
 | `scripts/drc_windows.py` | which windows of the die a set of sign-off DRC runs (`--seed`) drew, and where the rest lie against the macros; it checks nothing itself |
 | `make model` | the Murphi models and the reference model's self-test (outside CI) |
+| `make model-bugs` | every broken variant of the models, each of which must be caught (outside CI) |
 
 Each stage reruns only when the content of its inputs changes. Thread counts
 are pinned by `NUM_CORES` (default 4); the stamps of placement, the tree and
