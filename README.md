@@ -145,10 +145,10 @@ map, lane table and picture are clean_20's, and the integration notes
 (`doc/integration.rst`) give that database's figures. `signoff/pending` is
 empty.
 
-Open: DRC seeds beyond sign-off's default draw on this database, and a
-single uninterrupted clean-checkout run of the final commit (clean_20 was
-built to the detailed route in a clean clone and finished from the ECO on,
-see Releases). Weaknesses that are not misses, each with its figure and
+Open: DRC seeds beyond sign-off's default draw on this database. Not run: a
+single uninterrupted clean-checkout build of the final commit (clean_20 was
+built to the detailed route in a clean clone and finished from the ECO on
+after two ECO changes, see Releases). Weaknesses that are not misses, each with its figure and
 what would remove it, are listed in `doc/integration.rst` (Open items): one
 mark for all bank groups, so the ordering bound holds while one group alone
 is short; thin margins on the TX outputs (+2.3 ps of setup at FF, +4.3 ps
