@@ -238,7 +238,10 @@ differently, so the old pointer is not among the broken variants.
 Not run
 -------
 
-DRC seeds other than the default draw were not run. A single uninterrupted
+Seeds 1 and 2 of sign-off's DRC (``signoff run --only drc --seed N``, own
+``--out`` each) passed on the same database; with the default draw they
+drew 85 of the 200 windows (38.1% of the die's area, ``scripts/drc_windows.py``),
+and the other 115 were not checked. A single uninterrupted
 clean-checkout run of the final commit was not made: clean_20's stages up to
 the detailed route come from a clean clone of f7ef988, and the ECO and the
 stages after it from a copy of that build folder at commit 224c7f4. The routed ECO's markers (eco_20b) were not traced to

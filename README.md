@@ -103,7 +103,7 @@ sign-off (`signoff run --record`) or from its own checks (`make check-*`,
 | TX outputs against the forwarded clock, with 8 ps uncertainty | >= 0 | setup **+5.4 ps** (SS), +5.1 ps (TT), +2.3 ps (FF); hold +4.3 ps (SS), +31.9 ps (FF) | clean_20 (sign-off) |
 | global route overflow | 0 | 0 on every layer | grt_20 |
 | detailed route violations | 0 | 0 at the end of the detailed route (iterations 0 to 5: 20,700 to 0); the ECO swaps flavours only and routes nothing | route_20 |
-| DRC, LVS, grid, placement, macros, routing (antenna: the kit has no rules) | pass | pass (LVS traces metal and vias to the cells' pins; the kit has no device deck). Sign-off's DRC draws 40 of 200 windows of 10 um; other seeds were not run on this release | clean_20 (sign-off) |
+| DRC, LVS, grid, placement, macros, routing (antenna: the kit has no rules) | pass | pass (LVS traces metal and vias to the cells' pins; the kit has no device deck). Sign-off's DRC draws 40 of 200 windows of 10 um; seeds 1 and 2 (`signoff run --only drc --seed N`) also passed, 85 windows in all (38.1% of the die) | clean_20 (sign-off) |
 | macro supply rails with a via from the grid | every rail | 645 of 645 M4 rail shapes | clean_20 (grid stage) |
 | gate-level simulation, equivalence, crossings, structure | pass | pass | clean_20 (sign-off) |
 | data slew, capacitance, fanout | <= 320 ps | pass at SS, TT and FF (worst slew 301.8 ps at SS, `_48067_/B2`) | clean_20 (sign-off) |
@@ -145,7 +145,8 @@ map, lane table and picture are clean_20's, and the integration notes
 (`doc/integration.rst`) give that database's figures. `signoff/pending` is
 empty.
 
-Open: DRC seeds beyond sign-off's default draw on this database. Not run: a
+Open: the 115 DRC windows that neither the default draw nor seeds 1 and 2
+drew on this database. Not run: a
 single uninterrupted clean-checkout build of the final commit (clean_20 was
 built to the detailed route in a clean clone and finished from the ECO on
 after two ECO changes, see Releases). Weaknesses that are not misses, each with its figure and
