@@ -146,11 +146,11 @@ map, lane table and picture are clean_20's, and the integration notes
 empty.
 
 Open: the 115 DRC windows that neither the default draw nor seeds 1 and 2
-drew on this database. Not run: a
-single uninterrupted clean-checkout build of the final commit (clean_20 was
-built to the detailed route in a clean clone and finished from the ECO on
-after two ECO changes, see Releases). Weaknesses that are not misses, each with its figure and
-what would remove it, are listed in `doc/integration.rst` (Open items): one
+drew on this database. Not run: a single uninterrupted clean-checkout build
+of the final commit (clean_20 was built to the detailed route in a clean
+clone and finished from the ECO on after two ECO changes, see Releases).
+Weaknesses that are not misses, each with its figure and what would remove
+it, are listed in `doc/integration.rst` (Open items): one
 mark for all bank groups, so the ordering bound holds while one group alone
 is short; thin margins on the TX outputs (+2.3 ps of setup at FF, +4.3 ps
 of hold at SS) and on core setup (+2.1 ps, a fabric input path that is SLVT
