@@ -93,9 +93,9 @@ ECO_SPLIT_SLEW_FRACTION = 0.75
 # A TX output register's loads more than ECO_TX_HOP_UM away that are not on
 # its path to the pin (a scan hop) move to a buffer of ECO_TX_HOP_CELL at the
 # register (flow/eco_tx_hop.tcl). Off: in run clean_20 the rerouting ECO that
-# it needs refilled the rows with decaps under routed clock trunks, and the
-# router was left with 109 spacing markers; the TX step's row pass takes the
-# far loads' delay instead.
+# it needs left the router with 109 spacing markers at clock trunk buffers,
+# whose cause was not found; the TX step's row pass takes the far loads'
+# delay instead.
 ECO_TX_HOP = 0
 ECO_TX_HOP_UM = 10
 ECO_TX_HOP_CELL = BUFx4f_ASAP7_75t_L
