@@ -244,6 +244,8 @@ drew 85 of the 200 windows (38.1% of the die's area, ``scripts/drc_windows.py``)
 and the other 115 were not checked. A single uninterrupted
 clean-checkout run of the final commit was not made: clean_20's stages up to
 the detailed route come from a clean clone of f7ef988, and the ECO and the
-stages after it from a copy of that build folder at commit 224c7f4. The routed ECO's markers (eco_20b) were not traced to
+stages after it from a copy of that build folder at commit 224c7f4. At
+commit 12a1da7, ``make gds views picture-final NUM_CORES=8`` in that folder
+found every stage current and ran nothing. The routed ECO's markers (eco_20b) were not traced to
 their cause; a copy of the ECO that restores the global-route fill instead
 of refilling the rows was started and stopped unfinished.

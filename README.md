@@ -60,6 +60,8 @@ included). Every own check passed (`make check-*`, `make clock-report`), and
   route there. The two ECO changes followed (commits 423dbe0 and 224c7f4),
   and `make` reran the ECO and every later stage, which the stage stamps
   found out of date, in a copy of that build folder at commit 224c7f4.
+  Later, `make gds views picture-final NUM_CORES=8` there at commit 12a1da7
+  found every stage current and ran nothing.
 
 **Release 1.2** is commit 1b0bb33 with the database of run final_19
 (`runs/release_1.2.rst`), the first build of the mended issue select. It
