@@ -25,7 +25,8 @@ generated pin map in `doc/pin_map.rst` and the lane table in
 **Release 1.3** is commit 34af911 with the database of run clean_20
 (record `runs/release_1.3.rst`, excerpts `runs/excerpts/release_1.3.txt`).
 It replaces release 1.2; the commits after 34af911 change only documents,
-run records, `runs/signoff.csv` and `signoff/pending`. `signoff run
+run records, `runs/signoff.csv`, `signoff/pending` and one comment in
+`flow/post.mk`. `signoff run
 --record` gave **SIGNOFF
 PASS** (29 passed; frozen, antenna, levels, faults and record not
 applicable) and wrote `runs/signoff.csv`, and `signoff run --release` on the
