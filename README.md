@@ -26,12 +26,10 @@ generated pin map in `doc/pin_map.rst` and the lane table in
 (record `runs/release_1.3.rst`, excerpts `runs/excerpts/release_1.3.txt`).
 It replaces release 1.2; the commits after 34af911 change only documents,
 run records, `runs/signoff.csv`, `signoff/pending` and one comment in
-`flow/post.mk`. `signoff run
---record` gave **SIGNOFF
-PASS** (29 passed; frozen, antenna, levels, faults and record not
-applicable) and wrote `runs/signoff.csv`, and `signoff run --release` on the
-same database then gave **SIGNOFF PASS** (30 passed, the record check
-included). Every own check passed (`make check-*`, `make clock-report`), and
+`flow/post.mk`. `signoff run --record` gave **SIGNOFF PASS** (29 passed;
+frozen, antenna, levels, faults and record not applicable) and wrote
+`runs/signoff.csv`, and `signoff run --release` on the same database then
+gave **SIGNOFF PASS** (30 passed, the record check included). Every own check passed (`make check-*`, `make clock-report`), and
 `signoff/pending` is empty.
 
 - Issue select (`rtl/rmp_issue.sv`, as in release 1.2): one ready entry
