@@ -40,9 +40,6 @@ proc worst {delay} {
 }
 
 stage_report $flow_dir/reports/5_3_eco_before
-source flow/eco_tx_hop.tcl
-set tx_hops [expr {$::env(ECO_TX_HOP) ? [tx_hop_loads $::env(ECO_TX_HOP_UM)] : {}}]
-puts "ECO: [llength $tx_hops] TX output registers with a load over $::env(ECO_TX_HOP_UM) um away"
 set setup_before [worst max]
 set hold_before [worst min]
 set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
@@ -51,7 +48,7 @@ puts [format "ECO: before, worst setup %.1f ps, worst hold %.1f ps, %d slew, cap
     $setup_before $hold_before $electrical_before]
 
 if {$setup_before >= $::env(ECO_SETUP_MARGIN_PS) && $hold_before >= $::env(ECO_HOLD_MARGIN_PS)
-    && $electrical_before == 0 && ![llength $tx_hops]} {
+    && $electrical_before == 0} {
     puts "ECO: nothing to repair"
     save_checkpoint 5_3_eco
     file copy -force $flow_dir/5_2_route.spef $flow_dir/5_3_eco.spef
@@ -67,14 +64,13 @@ if {!$::env(ECO_REPAIR)} {
 # Threshold swaps only. The kit's three flavours of a cell share footprint,
 # pins and wiring, so these edits need no placement and no routing.
 # When pins stay over their slew limit after the swaps, and ECO_SPLIT is on,
-# the nets that carry them are split (flow/eco_split.tcl), and far scan loads
-# leave the TX output registers (flow/eco_tx_hop.tcl); both are placed and
-# rerouted below.
+# the nets that carry them are split (flow/eco_split.tcl), and the new
+# buffers are placed and rerouted below.
 set eco_edit repair
 if {!$::env(ECO_ROUTE)} {
     source flow/eco_vt.tcl
     set split_needed [expr {$::env(ECO_SPLIT) && [sta::max_slew_violation_count] > 0}]
-    if {!$split_needed && ![llength $tx_hops]} {
+    if {!$split_needed} {
         save_checkpoint 5_3_eco
         file copy -force $flow_dir/5_2_route.spef $flow_dir/5_3_eco.spef
         exit
@@ -98,10 +94,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {$eco_edit eq "routed"} {
-    if {$split_needed} {
-        source flow/eco_split.tcl
-    }
-    tx_hop_buffers $tx_hops
+    source flow/eco_split.tcl
 } else {
     # The scan-enable leaf nets keep their wires. In the clean build, rebuffering
     # them moved SE pins onto new nets whose pins then had no access point

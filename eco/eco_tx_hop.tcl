@@ -1,3 +1,9 @@
+# Outside the build: no make target or CI step reads this file. It runs in
+# the build of commit 1b0bb33 (release 1.2), where flow/eco.tcl sources it
+# from flow/eco_tx_hop.tcl with ECO_TX_HOP = 1; this copy is that file
+# unchanged. Later layouts take the far scan loads' delay in the TX step's
+# row pass instead.
+#
 # Scan hops off the TX output registers, sourced by eco.tcl. The chains are
 # stitched by location, so the last register of a TX row can drive the next
 # chain segment's scan input far away. That load slows the register's
