@@ -11,7 +11,9 @@ fails unless each one is caught. Neither runs in CI.
 
 Each model is run at the smallest size at which requests collide. Both
 models use four threads and the generated C is compiled with
-``cc -O2 -mcx16``.
+``cc -O2 -mcx16``. The states and times below are those of ``make model`` at
+commit 5f6c569 (the self-test timed on its own); ``make model-bugs`` there
+caught every broken variant.
 
 .. list-table::
    :header-rows: 1
@@ -24,16 +26,16 @@ models use four threads and the generated C is compiled with
      - 2 hazard entries, 2 lines, 1 return slot, 1 bank group with a limit
        of 1, 1 completion credit, 3 flits in flight each way, 2 link resets
      - 17,188,610
-     - 66 s
+     - 49 s
    * - ``model/pipeline.m``
      - 3 hazard entries, 2 lines, 2 return slots, 1 bank group with a limit
        of 0, 1 or 2
      - 8,632,512
-     - 227 s
+     - 164 s
    * - ``model/rmp_ref.py --selftest``
      - 6 entries, 3 slots, 2 groups, 4 lines, 20 seeds of 20,000 steps
      - about 180,000 requests, 1,700 link resets
-     - 9 s
+     - 7 s
 
 Link model
 ----------

@@ -298,7 +298,7 @@ Floorplan
 The die is 197.64 x 98.82 um, exactly 2:1, and the core is inset 1.62 um
 (six rows) on every side for the pins, which leaves 194.40 x 95.58 um (3,600
 sites by 354 rows). Coordinates are in um from the south-west corner of the
-die, and the figures below are those of run clean_20, since the macro script
+die, and the figures below are those of run clean_21, since the macro script
 sizes the centre column from each synthesized netlist.
 
 =============  ==================  =============  ===============================================
@@ -344,7 +344,7 @@ read-tag macro (R0)        91.53-106.16    on top of the strobe macro, pins like
 The macro script finds the macros by master and instance name. It sizes the
 centre column from the registers of the hazard table and issue units and the
 gates in their fan-in cones at the start utilization (2,832 um2 in run
-clean_20, which gives 61.34 um), splits the rest into the two halves, snaps
+clean_21, which gives 61.34 um), splits the rest into the two halves, snaps
 the macros to the site grid and stops with an error if a channel comes out
 under 10 um. The field's foot lies at 60% of the rows that the 56 um field
 leaves free (the south share), snapped to 2.16 um, which puts it at y = 25.92,
@@ -392,7 +392,7 @@ delay that matches the fabric neighbour's tree. Clock nets are routed on M4 to
 M7.
 
 Insertion from the core_clk pin to every register and macro clock pin must
-stay under 350 ps at SS, with skew under 80 ps. In run clean_20 it is 215.4
+stay under 350 ps at SS, with skew under 80 ps. In run clean_21 it is 215.4
 to 269.8 ps at SS (skew 54.5 ps) and 151.4 to 200.5 ps at FF (49.1 ps), over
 6,740 sinks, and the insertion budget below shows where it goes.
 
@@ -463,7 +463,7 @@ in that core. The core is therefore inset 1.62 um (six rows) in place of
 inside the same outline. The inset stays a whole number of row pairs, so the
 rows keep their alignment with the M2 tracks. The centre column comes out at
 61.34 um from the measured area of the hazard table and issue logic, with
-channels of 11.03 um (run clean_20). The figures below are the plan's
+channels of 11.03 um (run clean_21). The figures below are the plan's
 estimate, kept to show how the column was sized.
 
 The centre column holds the hazard table, issue, aligner and decoder (20,000
@@ -517,7 +517,7 @@ Insertion budget
 The insertion from the core_clk pin to every register and macro clock pin
 must stay under 350 ps at SS. The built tree spends it as follows, at the
 outputs of its hand-placed buffers (``make clock-report`` on the final
-database of run clean_20, extracted parasitics, midway between early and
+database of run clean_21, extracted parasitics, midway between early and
 late arrival):
 
 ==========================  =======================================  ==========

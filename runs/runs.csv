@@ -69,3 +69,9 @@ eco_20a,eco,48,43260,39158,51044,-2.7,-2.7,,5.2,,,,,release_1.3.rst
 eco_20b,eco,48,43260,39158,51046,2.2,0.0,,5.4,,109,,,release_1.3.rst
 eco_20,eco,48,43260,39158,51044,2.2,0.0,,5.2,,0,,,release_1.3.rst
 clean_20,signoff,48,43260,39158,51044,2.1,0.0,2.3,4.3,,0,,,release_1.3.rst
+place_21,place,48,43260,39158,45508,-1.9,-2.0,-72.2,11.7,,,10816,58.2,release_1.4.rst
+cts_21,cts,48,43260,39158,50467,-3.0,-3.0,,9.9,,,,,release_1.4.rst
+grt_21,grt,48,43260,39158,51044,-4.6,-4.6,,9.7,0,,,,release_1.4.rst
+route_21,route,48,43260,39158,51044,-14.7,-149.3,,3.1,,0,,,release_1.4.rst
+eco_21,eco,48,43260,39158,51044,2.2,0.0,,5.2,,0,,,release_1.4.rst
+clean_21,signoff,48,43260,39158,51044,2.1,0.0,2.3,4.3,,0,,,release_1.4.rst
