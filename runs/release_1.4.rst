@@ -153,11 +153,12 @@ with an empty home folder, passed its six steps in 796 s.
 Not run
 -------
 
-Seeds 1 to 14 of sign-off's DRC (``signoff run --only drc --seed N -j 3``,
+Seeds 1 to 24 of sign-off's DRC (``signoff run --only drc --seed N -j 3``,
 own ``--out`` each, 613 to 774 s a seed) passed on the same database. With
-the default draw they drew 167 of the 200 windows (70.8% of the die's
-area, ``scripts/drc_windows.py``); the other 33 (4 wholly and 26 partly
-over the macros, 3 clear of them) were not checked. Seeds 1 and 2 drew the
+the default draw they drew 171 of the 200 windows (72.3% of the die's
+area, ``scripts/drc_windows.py``); the other 29 (4 wholly and 23 partly
+over the macros, 2 clear of them) were not checked. Seeds 15 to 24 added
+4 windows to the 167 of seeds 1 to 14. Seeds 1 and 2 drew the
 same windows as on run clean_20.
 The markers that the rerouting ECO left at the clock trunks in release 1.3's
 run eco_20b were not traced further; this release's ECO reroutes nothing.

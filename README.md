@@ -104,7 +104,7 @@ sign-off (`signoff run --record`) or from its own checks (`make check-*`,
 | TX outputs against the forwarded clock, with 8 ps uncertainty | >= 0 | setup **+5.4 ps** (SS), +5.1 ps (TT), +2.3 ps (FF); hold +4.3 ps (SS), +31.9 ps (FF) | clean_21 (sign-off) |
 | global route overflow | 0 | 0 on every layer | grt_21 |
 | detailed route violations | 0 | 0 at the end of the detailed route (iterations 0 to 5: 20,700 to 0); the ECO swaps flavours only and routes nothing | route_21 |
-| DRC, LVS, grid, placement, macros, routing (antenna: the kit has no rules) | pass | pass (LVS traces metal and vias to the cells' pins; the kit has no device deck). Sign-off's DRC draws 40 of 200 windows of 10 um; seeds 1 to 14 (`signoff run --only drc --seed N`) also passed, 167 windows in all (70.8% of the die) | clean_21 (sign-off) |
+| DRC, LVS, grid, placement, macros, routing (antenna: the kit has no rules) | pass | pass (LVS traces metal and vias to the cells' pins; the kit has no device deck). Sign-off's DRC draws 40 of 200 windows of 10 um; seeds 1 to 24 (`signoff run --only drc --seed N`) also passed, 171 windows in all (72.3% of the die) | clean_21 (sign-off) |
 | macro supply rails with a via from the grid | every rail | 645 of 645 M4 rail shapes | clean_21 (grid stage) |
 | gate-level simulation, equivalence, crossings, structure | pass | pass | clean_21 (sign-off) |
 | data slew, capacitance, fanout | <= 320 ps | pass at SS, TT and FF (worst slew 301.8 ps at SS, `_48067_/B2`) | clean_21 (sign-off) |
@@ -147,8 +147,8 @@ arcs). The committed views, pin map, lane table and picture are
 clean_21's, and the integration notes (`doc/integration.rst`) give that
 database's figures. `signoff/pending` is empty.
 
-Open: the 33 DRC windows that neither the default draw nor seeds 1 to 14
-drew on this database, 30 of them wholly or partly over the macros.
+Open: the 29 DRC windows that neither the default draw nor seeds 1 to 24
+drew on this database, 27 of them wholly or partly over the macros.
 Weaknesses that are not misses, each with its figure and what would remove
 it, are listed in `doc/integration.rst` (Open items): one
 mark for all bank groups, so the ordering bound holds while one group alone
