@@ -119,8 +119,8 @@ ps at SS, TT and FF, output hold +4.3 ps at SS; worst data slew 301.8 ps at
 SS (``_48067_/B2``); clock slew 48.8 ps at TT; static drop 1.58% on VDD
 (11.1 mV at ``u_read_buffer.g_return[1]``) and 1.57% on VSS; 156.4 mW at TT
 on the workload run, of which the 18 macros take 136.6 mW (its macro power
-figure: 82.6 mW of Liberty power in its per-instance table and 3 mW each); signal wire
-546,392 um; bench 598.5 and 597.8 cycles per 100 lines, round trip 142.6
+figure: 82.6 mW of Liberty power in its per-instance table and 3 mW
+each); signal wire 546,392 um; bench 598.5 and 597.8 cycles per 100 lines, round trip 142.6
 cycles; mutants 27 of 30 and 18 of 20; coverage 99.87% and 99.41%.
 
 ``signoff run signoff/galena_rmp.toml --release -j 8`` (own ``--out``) on
@@ -147,8 +147,9 @@ Models and landing test
 At commit 5f6c569, ``make model`` passed (link model 17,188,610 states in
 49.3 s, pipeline model 8,632,512 states in 163.7 s, the reference model's
 20 seeds), and ``make model-bugs`` caught all ten Murphi variants and the
-reference model's broken variant. ``.ci/run`` on a clean clone of 5f6c569,
-with an empty home folder, passed its six steps in 796 s.
+reference model's broken variant. ``.ci/run`` on a clean clone with an
+empty home folder passed its six steps at commit 5f6c569 (796 s) and at
+commit 220cf54, the first with this record (849 s).
 
 Not run
 -------
